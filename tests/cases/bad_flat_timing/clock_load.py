@@ -8,15 +8,29 @@ source, target = sys.argv[1:3]
 factor = float(sys.argv[3]) if len(sys.argv) > 3 else 40.0
 clock_net = "clk_core"
 
+# A SPEF with a name map names the net by its index there, as in '*874 clk_core'.
+names = {clock_net}
+with open(source) as reader:
+    in_map = False
+    for line in reader:
+        fields = line.split()
+        if fields[:1] == ["*NAME_MAP"]:
+            in_map = True
+        elif in_map and len(fields) == 2 and fields[0].startswith("*") and fields[0][1:].isdigit():
+            if fields[1] == clock_net:
+                names.add(fields[0])
+        elif in_map and fields:
+            break
+
 changed = 0
 section = None
 with open(source) as reader, open(target, "w") as writer:
     for line in reader:
         fields = line.split()
         if fields[:1] == ["*D_NET"]:
-            section = "net" if fields[1] == clock_net else None
+            section = "net" if fields[1] in names else None
             if section:
-                line = f"*D_NET {clock_net} {float(fields[2]) * factor:.6g}\n"
+                line = f"*D_NET {fields[1]} {float(fields[2]) * factor:.6g}\n"
         elif section and fields[:1] == ["*CAP"]:
             section = "cap"
         elif section and fields[:1] in (["*RES"], ["*END"]):
