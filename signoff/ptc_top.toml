@@ -1,5 +1,7 @@
 include = ["signoff/ptc_top.limits.toml", "signoff/ptc_top.sources.toml"]
 design = "design.json"
+# the top is about 57,000 cells and six hardened slices: every tool gets three times its default time
+patience = 3
 
 [[macro]]
 name = "fakeram7_64x256"
