@@ -131,7 +131,7 @@ standard-cell area without the SRAMs. The record of each run is in the file name
      - top_route_1.rst
    * - top-route-2
      - ptc_top
-     - GDS, views, sign-off (in parts)
+     - GDS, views, full sign-off: SIGNOFF FAIL
      - -427.7
      - -868
      - -102.0

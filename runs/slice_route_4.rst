@@ -53,3 +53,11 @@ The third run, with ``--record``, wrote the slice's row of ``runs/signoff.csv``:
 
 The scan flush of the slice's final netlist passed all four chains, and its broken copy failed chain 1
 only. Not run on this slice: the flat timing and acceptance scripts, which need the routed top.
+
+The GDS that the top reads (``build/ptc_slice/views/ptc_slice.gds``, the same bytes as
+``6_final.gds``) was streamed again after that run, when the stream step's jog fix became common to both
+levels, so the top's levels check found no slice run that had judged it. A fourth full run on commit
+``65f8f36``, ``signoff run signoff/ptc_slice.toml -j 4 --record``, judged that GDS in 21 minutes with the
+same verdict and the same figures::
+
+   SIGNOFF PASS ptc_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
