@@ -293,11 +293,15 @@ report_clock_skew -hold -corner fast >> $report_dir/cts_skew.txt
 timing_summary "after the tree" $report_dir/cts_timing.txt w
 
 # repair, setup at the slow corner and hold at both
-repair_design
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent
 estimate_parasitics -placement
 repair_hold $hold_margin $hold_cells
+detailed_placement -max_displacement $detail_max_displacement
+# electrical repair again for the drivers whose repeaters legalization moved (see the placement stage)
+estimate_parasitics -placement
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 detailed_placement -max_displacement $detail_max_displacement
 optimize_mirroring
 check_placement -verbose

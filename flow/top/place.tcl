@@ -48,12 +48,26 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 
+# tie cells
+# Synthesis leaves one tie cell of each kind for the whole top, and their nets reached 650 um at sign-off (3.1 ns of
+# slew on top-route-2). Each load now gets a tie cell of its own beside it.
+repair_tie_fanout -separation $tie_separation [join $tie_low /]
+repair_tie_fanout -separation $tie_separation [join $tie_high /]
+
 # port buffers and electrical repair
+# test_mode is held by case analysis, and buffer_ports and the repair skip such an input: it stayed one unbuffered
+# net of 800 um (2.9 ns of slew at sign-off). Its case analysis is lifted here, as scan_en's is in the tree stage.
+unset_case_analysis [get_ports $test_mode_port]
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
-repair_design
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 
 # legal placement
+# Legalization moves the repeaters that the repair put over a slice back to the spine, up to 70 um away, which
+# leaves their wires long again. A second repair after it sizes the drivers for where they now stand.
+detailed_placement -max_displacement $detail_max_displacement
+estimate_parasitics -placement
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 detailed_placement -max_displacement $detail_max_displacement
 check_placement -verbose
 write_db $build_dir/3_1_place_repair.odb

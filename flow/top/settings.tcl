@@ -78,6 +78,13 @@ set scan_enable_bin 40.0
 set scan_enable_buffer BUFx4_ASAP7_75t_L
 # Repeaters that the repair puts on wires over a slice have no row nearer than the spine, up to 70 um away.
 set detail_max_displacement {100 80}
+# Electrical repair aims below the limits, in percent: on top-route-2, whose repair aimed at the limits, 2,309 nets
+# read over the 320 ps slew limit once routed and extracted, most of them 150 to 230 um long.
+set repair_slew_margin 30
+set repair_cap_margin 20
+# tie cells, one for each load, at most this far from it (um)
+set tie_separation 1.0
+set test_mode_port test_mode
 
 # drop estimate
 # Each slice draws a vectorless estimate of its placed netlist at TT (default activity) plus the stated SRAM power.
