@@ -10,12 +10,16 @@ set port_buffer BUFx2_ASAP7_75t_L
 # clock tree
 set slice_clock_pin clk_core
 set clock_wire_layer M5
-set min_clock_layer M4
+# Clock wires start at M5, above the spine's crowded M2 to M4: on top-route-2 the leaf nets, routed from M4,
+# were detoured to some 200 um for a 30 um cluster, and 7,698 of 10,140 register clock pins read over the
+# 60 ps slew limit at TT. Leaves hold half as many registers on a smaller spread, and the gate copies at
+# the leaves are twice as strong, for the same reason.
+set min_clock_layer M5
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set clock_cluster_size 20
-set clock_cluster_diameter 30
-set clock_gate_leaf_cell ICGx2_ASAP7_75t_R
+set clock_cluster_size 10
+set clock_cluster_diameter 20
+set clock_gate_leaf_cell ICGx4_ASAP7_75t_R
 set slice_trunk_buffer BUFx12_ASAP7_75t_L
 set slice_trunk_spacing 60.0
 set slice_clock_driver BUFx24_ASAP7_75t_L

@@ -88,5 +88,33 @@ report_checks -path_delay max -corner slow -group_path_count 5 -format full_cloc
 report_checks -path_delay min -corner fast -group_path_count 5 -format full_clock_expanded >> $report_dir/global_route_paths.txt
 exec cat $report_dir/global_route_timing.txt >@ stdout
 
+# clock quality on global-route parasitics: clock pin slew (worst of the corners) and the spread of the
+# registers' clock arrival, which sign-off's clocks check holds to 60 ps at TT and 47 ps from the mean
+set report [open $report_dir/global_route_clock.txt w]
+set slews {}
+foreach pin [sta::all_registers -clock_pins] {
+    set vertex [lindex [$pin vertices] 0]
+    set slew 0
+    foreach edge {rise fall} { set slew [expr {max($slew, [sta::time_sta_ui [$vertex slew $edge max]])}] }
+    lappend slews $slew
+}
+set slews [lsort -real $slews]
+set count [llength $slews]
+set over60 [llength [lmap slew $slews { if {$slew > 60} { set slew } else continue }]]
+set over100 [llength [lmap slew $slews { if {$slew > 100} { set slew } else continue }]]
+puts $report [format "%d clock pins, slew median %.1f, 90%% %.1f, max %.1f ps; over 60 ps %d, over 100 ps %d" \
+    $count [lindex $slews [expr {$count / 2}]] [lindex $slews [expr {$count * 9 / 10}]] [lindex $slews end] $over60 $over100]
+lassign [::clock_arrival::measure clk_core] name pins means
+foreach corner {slow fast} {
+    set arrivals {}
+    dict for {pin corners} $pins { lappend arrivals [expr {[dict get $corners $corner] * 1e12}] }
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set far [llength [lmap arrival $arrivals { if {abs($arrival - $mean) > 0.05 * $clock_period_ps} { set arrival } else continue }]]
+    puts $report [format "clk_core %s: mean %.1f ps, %.1f to %.1f, %d of %d more than 5%% of the period from the mean" \
+        $corner $mean [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $far [llength $arrivals]]
+}
+close $report
+exec cat $report_dir/global_route_clock.txt >@ stdout
+
 write_guides $build_dir/route.guide
 write_db $build_dir/5_1_grt.odb
