@@ -139,3 +139,13 @@ standard-cell area without the SRAMs. The record of each run is in the file name
      - 9,749
      - 56,736 cells, 8,756
      - top_route_2.rst
+   * - top-route-3
+     - ptc_top
+     - GDS, views, full sign-off
+     - -542.5
+     - -901
+     - -80.8
+     - 0
+     - 12,078
+     - 59,465 cells, 9,357
+     - top_route_3.rst

@@ -1,0 +1,88 @@
+top-route-3: electrical repair and a clock tree from M5
+======================================================
+
+This run took the top of commit 9b6f986's RTL, on the views of slice-route-4, through the flow of commits
+``ec160aa`` and ``78400f3``. The layout was built from copies of those files in a build folder of its own,
+whose global-route stage wrote the same clock report from a script outside the repository and whose
+clock settings carried no comments yet; no design step differs.
+
+Changes from top-route-2, each for a cause read on top-route-2's sign-off:
+
+- One tie cell beside each load (``repair_tie_fanout``), since the single tie-low net of 613 um read
+  3.13 ns of slew.
+- ``test_mode`` freed from its case analysis for ``buffer_ports`` and the electrical repair, since it
+  stayed one unbuffered net of 801 um (2.92 ns).
+- Electrical repair with 30% slew and 20% capacitance margin, and a second repair after each
+  legalization, since legalization moves the repeaters put over a slice back to the spine. In the
+  placement stage the second repair found 1,936 slews over the limit and resized 1,879 drivers, most of
+  them port buffers.
+- Clock wires from M5 up, leaves of 10 registers within 20 um, and ICGx4 leaf copies of the clock
+  gates, since the leaf nets routed from M4 were detoured.
+
+The first three changes were run alone first, on the same synthesis and placement: its detailed route
+was stopped by the kernel for want of memory in its second pass, while a sign-off run shared the
+machine, and is not counted. That build gave the comparison below, made on one placement at global
+route with the clock report that ``flow/top/global_route.tcl`` now writes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - top-route-2
+     - electrical changes alone
+     - top-route-3
+   * - tree, after repair: setup at SS (ps)
+     - -315.8 (TNS -137 ns)
+     - -324.9 (TNS -129 ns)
+     - -348.8 (TNS -212 ns)
+   * - global route, after repair: setup at SS (ps)
+     - -441.3 (TNS -780 ns)
+     - -574.4 (TNS -776 ns)
+     - -517.5 (TNS -687 ns)
+   * - global route, after repair: hold at FF (ps)
+     - -77.7
+     - -107.8
+     - -53.7
+   * - global route: clock pin slew, median and 90% (ps)
+     - not measured
+     - 115.4, 143.0
+     - 35.4, 44.9
+   * - global route: clock pins over 60 ps, over 100 ps
+     - not measured
+     - 8,110, 7,588
+     - 134, 42
+   * - global route: registers more than 47 ps from the mean at SS
+     - not measured
+     - 841 of 9,479
+     - 518 of 9,479
+   * - global route: overflow, wire length
+     - 0, not read
+     - 0, 2.23 m
+     - 0, 2.23 m
+
+The slews are the worst of the two corners loaded at global route, SS and FF, not sign-off's TT.
+
+Routed
+------
+
+The detailed route ran its passes 0 and 1 on 14 threads in 47 minutes (20 and 24 minutes a pass) and
+left 40,149 and then 12,078 markers, against 35,918 and 9,749 on top-route-2::
+
+   5015 Lef58EolKeepOut   2207 Metal Spacing   2108 Short   1212 Lef58SpacingEndOfLine
+    730 Lef58CutSpacingTable   707 Recheck   98 Cut Short   1 Corner Spacing
+
+by layer M3 3,690, M4 3,364, M2 3,313, M5 562, V3 391, V4 310, M6 191, M1 109. The final stage's timing,
+on the flow's own extraction: setup -542.5 ps at SS (TNS -901 ns, against -427.7 and -868 on
+top-route-2), hold -49.4 ps at SS and -80.8 ps at FF (against -102.0 at FF). Cells 59,465 (18.2% LVT,
+no SLVT), 9,357 um2. The registers' clock latency at SS spreads over 820 to 989 ps.
+
+So the new clock tree gains hold and clock slew, but setup is 115 ps worse and the router leaves 24% more
+markers. A likely cause, not measured, is that the leaf nets now take M5 and M6 tracks that data wires
+used, while the repair adds some 600 cells to the crowded spine.
+
+The project's own checks on this layout's final netlist and slice-route-4's: the scan flush passed all
+29 chains (``make test-scan-flush``). Flat timing (``scripts/run_flat_timing.sh``, run by hand since the
+make target would have rebuilt the top from the changed settings) fails in every session: in ``func`` at
+SS setup -542.5 ps and hold -49.4 ps, slice-port skew up to +144.5 ps at ``u_slice1/out_data[25]``; at
+FF hold -86.4 ps; ``codec_off`` at SS setup -489.6 ps; ``shift`` hold -34.4 ps at SS and -46.8 ps at FF
+with slice-port skew up to -95.9 ps, against 47 ps.

@@ -16,9 +16,11 @@ compositor pins on the west edge, AXI4 pins in four groups a port on the south e
 pins on the north edge.
 
 **Status: the slice is signed off, the top is not.** The slice of the frozen RTL passes `signoff run`
-(SIGNOFF PASS, run slice-route-4, recorded in `runs/signoff.csv`). The top has been through the whole
-flow to GDS and hand-off views once, and its full sign-off run fails (see Open items). RTL freeze is
-declared at commit `9b6f986`: later RTL changes need a reason from a report, a review or a failing test.
+(SIGNOFF PASS, run slice-route-4, judged again on its current GDS, recorded in `runs/signoff.csv`). The top
+has been through the whole flow to GDS and hand-off views, and a full `signoff run` of it in every mode at
+SS, TT and FF ran to its end: SIGNOFF FAIL (run top-route-2, see Open items), with its figures in
+`runs/signoff.csv`. RTL freeze is declared at commit `9b6f986`: later RTL changes need a reason from a
+report, a review or a failing test.
 
 ## Targets and results
 
@@ -63,7 +65,7 @@ rest on the SRAMs' typical-only models are estimates.
 
 Each check of the project's own has a `-bad` twin (or a bad run inside it) that must fail. The build folder
 `build/` may be a link to a cache folder; every stage reruns when the content of its inputs changes, never
-on a date alone. OpenROAD runs at a fixed thread count (8 for the slice's back end and the top's detailed routing, 4
+on a date alone. OpenROAD runs at a fixed thread count (8 for the slice's back end, 14 for the top's detailed routing, 4
 elsewhere) so that runs repeat exactly.
 
 Tools needed: the `signoff` command installed on this machine (the project's sign-off; only
@@ -90,39 +92,53 @@ Verilog, KLayout, Python 3 and the ASAP7 platform of OpenROAD-flow-scripts at `$
 Nothing below is signed off. Each item is a miss, a step not run or a weakness, and each sign-off miss
 stands in `signoff/pending` with its figure.
 
-- Top sign-off (run top-route-2) ran in parts, each with its own output folder, because drc takes most
-  of a top run: every check but drc, then lvs and drc on the GDS streamed again with the flipped slices
-  in place, then structure after its allow list was corrected. Passed: lock, size, bench, equiv, design,
-  coverage, rtl, gatesim (every top testbench run on the final netlist), mutants, crossings, macros,
-  parasitics, corners, grid, power and structure. Failed: slack, electrical and lvs (617 shorts), listed in
-  `signoff/pending`.
-  The checks placement, routing, ir, clocks, sdc, constrained, exceptions, levels, goals,
-  faults and record were still running when the run was stopped at the end of the time for this work,
-  and drc was stopped after 76 of its 548 windows (19 minutes), so these have no verdict on this layout.
-- Top timing on extracted parasitics: setup -427.7 ps at SS (TNS -868 ns), hold -102.0 ps at FF
-  (TNS -13.2 ns). The top's register tree reaches its registers 866 ps after the clock pin at SS, and the
-  registers behind the clock gates' leaf copies come later than the rest, so the AXI4 and compositor port
-  budgets fail. Hold repair put large delay cells on compositor inputs, and the slice ports' hold moved by
-  up to 150 ps from the tree's estimate. Setup repair after global routing is turned off, since it made no
-  pass in 8 minutes. The tree needs rework before any repair can close the top.
-- Top routing: the detailed route stops after two passes and leaves 9,749 DRC markers, all in the spine
-  on M2 to M5. The full router had 33,000 violations at its second pass after 43 minutes. Routing the
-  spine clean needs a wider spine or fewer wires through it.
+- Top sign-off (run top-route-2): a full `signoff run signoff/ptc_top.toml` ran to its end in 108
+  minutes. Passed: lock, size, structure, bench, design, equiv, coverage, placement, rtl, gatesim,
+  mutants, crossings, power, grid, macros, ir, parasitics, corners, exceptions, constrained, sdc and
+  goals. Open, with their rows in `signoff/pending`: slack, electrical, lvs (617 shorts), drc and
+  routing. Failed: clocks (clock slew at TT up to 196 ps on 7,698 of 10,140 register clock pins against
+  60 ps, port registers up to 109 ps from the mean against 47 ps), levels (the slice run had judged its
+  GDS before the stream step's jog fix; the slice has since passed again on the GDS the top reads) and
+  record (its pending row stood while the run wrote the top's figures; the row is gone).
+- Top timing on extracted parasitics: setup -416 ps at SS (6,671 of 23,982 endpoints), output setup
+  -434 ps, hold -114 ps at SS and -102 ps at FF. Two causes are structural and no repair closes them:
+  `axiN_wready` and `cmpN_valid` drive the enables of 50 to 60 leaf copies of a clock gate within their
+  470 and 380 ps input budgets, and the clamp enables and the core reset copy each reach some 4,000 data
+  inputs across the spine. Both need an RTL change (registered ready into the skid registers' gates,
+  and the clamp enable and the reset copy duplicated per slice and per port), which the freeze rule
+  allows with this report as its reason; it has not been made. The third cause is wiring: global
+  routing lengthens the wires by 43% over the placed half-perimeter, since the spine's horizontal
+  layers are only M2, M4 and M6 below the specification's top signal layer M7, and drivers sized on the
+  placement estimate then drive the detours. Setup repair after global routing is off, because it made no
+  pass in 8 minutes.
+- Top clock tree: balanced on its estimate (33 registers more than 47 ps from the mean), it spreads to
+  874 to 1,042 ps once routed, because its leaf nets were detoured on M4. The flow now starts clock
+  wires at M5 with leaves of 10 registers and stronger gate copies; on the same placement, at global
+  route, this took the clock pins' median slew from 115 to 35 ps and those over 60 ps from 8,110 to
+  134. The layout with these changes (top-route-3) was routed: hold improved (-80.8 ps at FF against
+  -102.0) but setup is 115 ps worse (-542.5 ps at SS) and the router left 12,078 markers against 9,749
+  (see `runs/top_route_3.rst`).
+- Top routing: the detailed route stops after two passes and leaves 9,749 DRC markers, in the spine
+  along the slices' port edges, where 1,090 slice pins stand on M5 at a 96 nm pitch, and at the west
+  pins. The full router had 33,000 violations at its second pass after 43 minutes.
 - The global router counts M7 as blocked over the slices while M7 is its top layer, so the top routes
   globally with M8 as its top layer and every M8 track taken away (run top-route-1). No signal wire is
   on M8, but the setting is a workaround.
-- The project's own checks on the final netlists: the scan flush passed all 29 chains of both levels,
-  and the acceptance power cycle passed (1,200 tiles, 10,140 top flops free of unknowns after reset,
-  its runs without reset and with the clamps bypassed failing as they must). Flat timing fails in mode
-  `func` at SS: setup -448.7 ps, hold -114.1 ps, and the skew between registers on the two sides of the
-  slice ports reaches +157.6 ps at `u_slice4/out_data` and -114.4 ps at `u_slice5/rst_n` against 47 ps;
-  231 drivers had no parasitics.
-  The other modes fail alike: `codec_off` at SS as `func`, hold -102.0 ps at FF in `func` and
-  `codec_off`, and in `shift` hold -8.9 ps at SS and -19.8 ps at FF with slice-port skew up to
-  +84.1 ps. The check's bad inputs were not rerun on these netlists.
-- `make signoff` was not run from an empty build folder in one go. Each of its stages ran from sources
-  into an empty build folder in this order during the runs above, and the sign-off runs and checks ran
-  on those builds. CI runs the flow to placement and the function sign-off of both levels.
+- The project's own checks on the final netlists of top-route-2 and slice-route-4: the scan flush passed
+  all 29 chains of both levels, and the acceptance power cycle passed (1,200 tiles, 10,140 top flops free
+  of unknowns after reset, its runs without reset and with the clamps bypassed failing as they must).
+  Flat timing fails in mode `func` at SS: setup -448.7 ps, hold -114.1 ps, and the skew between
+  registers on the two sides of the slice ports reaches +157.6 ps at `u_slice4/out_data` and
+  -114.4 ps at `u_slice5/rst_n` against 47 ps; 231 drivers had no parasitics. The other modes fail
+  alike: `codec_off` at SS as `func`, hold -102.0 ps at FF in `func` and `codec_off`, and in `shift`
+  hold -8.9 ps at SS and -19.8 ps at FF with slice-port skew up to +84.1 ps. Its bad inputs were run on
+  these netlists: the copy with a loaded `u_slice3` clock fails with that slice's port skew at +273.4
+  and -314.4 ps (the others stay within 157.6 ps), and a missing slice SPEF stops the run. Since the
+  good netlists fail too, that bad run shows the check's reach only through its figures.
+- `make signoff` was not run from an empty build folder in one go; it needs about six hours (slice 1.5,
+  top 2, sign-off of both and the own checks 2.5), more than was left. Each of its stages ran from
+  sources into an empty build folder during the runs above, and the sign-off runs and checks ran on
+  those builds. CI runs the flow to placement and the function sign-off of both levels.
 - Size: the slice synthesizes to 49,887 cells and the top to 38,808, against the statement's estimates
   of 28,000 and 17,000, so six slices and the top come to about 408,000 placed cells in place of
   185,000. The search's equality compares and the packer with its 10-word output FIFO take most of
