@@ -10,7 +10,7 @@ top stays on VDD. The design targets ASAP7 at 1.06 GHz and is built as two level
 
 ![ptc_top routed](doc/images/ptc_top_routed.png)
 
-The routed top (run top-route-2, drawn by `make top-picture-routed`): the six slices in light blue with
+The routed top (run top-route-3, drawn by `make top-picture-routed`): the six slices in light blue with
 the top's M7 straps over them, two above and four below the spine, the north-east notch blocked,
 compositor pins on the west edge, AXI4 pins in four groups a port on the south edge, and ring and scan
 pins on the north edge.
