@@ -141,7 +141,7 @@ standard-cell area without the SRAMs. The record of each run is in the file name
      - top_route_2.rst
    * - top-route-3
      - ptc_top
-     - GDS, views, full sign-off
+     - GDS, views, full sign-off: SIGNOFF OPEN
      - -542.5
      - -901
      - -80.8

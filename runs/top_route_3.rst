@@ -86,3 +86,33 @@ make target would have rebuilt the top from the changed settings) fails in every
 SS setup -542.5 ps and hold -49.4 ps, slice-port skew up to +144.5 ps at ``u_slice1/out_data[25]``; at
 FF hold -86.4 ps; ``codec_off`` at SS setup -489.6 ps; ``shift`` hold -34.4 ps at SS and -46.8 ps at FF
 with slice-port skew up to -95.9 ps, against 47 ps.
+The acceptance power cycle of the final netlists passed (``make test-acceptance``, 1,675 s), and its runs
+without reset and with the clamps bypassed failed as they must.
+
+Full sign-off run
+-----------------
+
+``signoff run signoff/ptc_top.toml -j 8 --record --out build/signoff/top_route3`` on this layout, on
+commit ``78400f3`` with the pending rows of top-route-2, ran in 107 minutes. Its verdict is SIGNOFF OPEN:
+every check that missed had its row. Read from its log::
+
+   PASS  lock size structure bench design equiv coverage placement rtl gatesim mutants crossings
+         power grid macros ir parasitics corners exceptions constrained sdc levels goals
+   N/A   frozen rebuilt antenna faults record
+   OPEN  slack       setup/func/SS -0.543 ns (u_pwrctl.clamp_q[0] to a compositor skid gate's enable),
+                     6,596 of 24,377; output_setup/func/SS -0.436 ns, 703 of 1,860; hold/func/SS
+                     -0.049 ns; hold/func/FF -0.081 ns, 1,242 endpoints
+   OPEN  electrical  slew/func/SS 1,965 pins over 0.32 ns, worst 0.899 ns at _37512_/B; capacitance and
+                     port buffers now pass
+   OPEN  clocks      clock slew at TT up to 105 ps on 58 of 10,140 clock pins; port registers up to
+                     91 ps from the mean at SS (937 of 5,091 over 47 ps)
+   OPEN  lvs         664 shorts
+   OPEN  routing     1,960 shorts and spacing and cut markers
+   OPEN  drc         2,111 markers of 17 rules in the sampled windows
+
+Against top-route-2's run: electrical slew pins 4,067 to 1,965 and worst 3.13 to 0.90 ns, clock pins
+over 60 ps at TT 7,698 to 58, hold -114 to -49 ps at SS, levels passes on the slice's new run; setup
+-416 to -543 ps, port registers off the mean 154 to 937, shorts 617 to 664 in lvs. Its figures replaced
+top-route-2's in ``runs/signoff.csv`` (setup -0.543 ns, hold -0.081 ns, 76,952 endpoints, 9,357 um2,
+2.03 m of wire, 287 mW with the six slices' own runs counted). The pending rows then took this run's
+figures.

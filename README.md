@@ -17,34 +17,35 @@ pins on the north edge.
 
 **Status: the slice is signed off, the top is not.** The slice of the frozen RTL passes `signoff run`
 (SIGNOFF PASS, run slice-route-4, judged again on its current GDS, recorded in `runs/signoff.csv`). The top
-has been through the whole flow to GDS and hand-off views, and a full `signoff run` of it in every mode at
-SS, TT and FF ran to its end: SIGNOFF FAIL (run top-route-2, see Open items), with its figures in
-`runs/signoff.csv`. RTL freeze is declared at commit `9b6f986`: later RTL changes need a reason from a
-report, a review or a failing test.
+has been through the whole flow to GDS and hand-off views, and full `signoff run`s of it in every mode at
+SS, TT and FF ran to their end: SIGNOFF FAIL on top-route-2, then SIGNOFF OPEN on top-route-3, the
+layout of the current flow, whose misses all stand in `signoff/pending` and whose figures are in
+`runs/signoff.csv` (see Open items). RTL freeze is declared at commit `9b6f986`: later RTL changes need a
+reason from a report, a review or a failing test.
 
 ## Targets and results
 
 Each figure names the run that made it (see `runs/runs.rst`). The slice's figures are from sign-off on
-commit `3aec8e7` and the top's from commit `395c3e1` (run top-route-2). Slack is at the SS corner (0.63 V, 100 C) and hold at
+commit `3aec8e7` (judged again on commit `65f8f36`) and the top's from commit `78400f3` (run top-route-3). Slack is at the SS corner (0.63 V, 100 C) and hold at
 the FF corner, with 5% derates and 30 ps of setup uncertainty, on extracted parasitics. Figures that
 rest on the SRAMs' typical-only models are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, slice | 0.943 ns | setup slack +1.0 ps, hold slack +1.3 ps, 42,224 endpoints | slice-route-4, sign-off |
-| core clock, top | 0.943 ns | setup -416 ps at SS (6,671 of 23,982 endpoints), hold -114 ps at SS; missed | top-route-2, sign-off |
+| core clock, top | 0.943 ns | setup -543 ps at SS (6,596 of 24,377 endpoints), hold -49 ps at SS and -81 ps at FF; missed | top-route-3, sign-off |
 | tile rate (`tile_interval_ratio`) | at most 1.0 at both levels | 1.0 at both levels: 8.000 cycles a tile at P = 8 | slice and top bench, workload run |
 | latency, last row in to last beat out | at most 20 cycles | 18 on the workload, 19 worst (palette tiles) | slice bench, all runs |
 | raw tiles at the AXI4 ports | stated | 8.062 cycles a tile a slice (W-limited) | top bench, raw run |
 | slice size | ceiling 56,000 cells (plan 28,000) | 49,887 cells synthesized, 58,496 placed | slice-route-4, sign-off |
-| top size | ceiling 1.5 times the plan's 17,000 cells | 38,808 synthesized (sign-off's size check passes), 56,736 placed | top-route-2 |
-| SLVT share | at most 35% of cells | slice 16.4%, top 0% | slice-route-4, top-route-2 |
+| top size | ceiling 1.5 times the plan's 17,000 cells | 38,802 synthesized (sign-off's size check passes), 59,465 placed | top-route-3 |
+| SLVT share | at most 35% of cells | slice 16.4%, top 0% | slice-route-4, top-route-3 |
 | slice utilization | 53% at the start | 53% at the floorplan, 63.2% routed | slice-route-4 |
 | channels between slices | at most 12 um | 10.0 to 10.1 um | top-route-2, `make check-floorplan-top` |
 | bump split, VDDC to VDD | three to one by count | 32 to 10, VSS 42 | `make top-ir` |
 | static IR at workload power | top 1.9%, slice 0.5% | slice 0.43% (VSS), 0.41% (VDD); top VDD 0.83%, VDDC 1.20%, VSS 1.18% (own estimate at placement) | slice-route-4, sign-off; `make top-ir` on top-route-2 |
 | slice power | stated | 43.8 mW at TT on the workload | slice-route-4, sign-off |
-| mutants | 85% of 30, 70% of 20 in control | slice 27 of 30, 18 of 20; top passes | slice-route-4 and top-route-2, sign-off |
+| mutants | 85% of 30, 70% of 20 in control | slice 27 of 30, 18 of 20; top passes | slice-route-4 and top-route-3, sign-off |
 | coverage | 90% of lines and branches | slice 99.7% and 99.7%, top 100% and 100% | sign-off of each level |
 
 ## Use
@@ -92,16 +93,17 @@ Verilog, KLayout, Python 3 and the ASAP7 platform of OpenROAD-flow-scripts at `$
 Nothing below is signed off. Each item is a miss, a step not run or a weakness, and each sign-off miss
 stands in `signoff/pending` with its figure.
 
-- Top sign-off (run top-route-2): a full `signoff run signoff/ptc_top.toml` ran to its end in 108
-  minutes. Passed: lock, size, structure, bench, design, equiv, coverage, placement, rtl, gatesim,
-  mutants, crossings, power, grid, macros, ir, parasitics, corners, exceptions, constrained, sdc and
-  goals. Open, with their rows in `signoff/pending`: slack, electrical, lvs (617 shorts), drc and
-  routing. Failed: clocks (clock slew at TT up to 196 ps on 7,698 of 10,140 register clock pins against
-  60 ps, port registers up to 109 ps from the mean against 47 ps), levels (the slice run had judged its
-  GDS before the stream step's jog fix; the slice has since passed again on the GDS the top reads) and
-  record (its pending row stood while the run wrote the top's figures; the row is gone).
-- Top timing on extracted parasitics: setup -416 ps at SS (6,671 of 23,982 endpoints), output setup
-  -434 ps, hold -114 ps at SS and -102 ps at FF. Two causes are structural and no repair closes them:
+- Top sign-off, run top-route-3 (the current flow): a full `signoff run signoff/ptc_top.toml` ran to
+  its end in 107 minutes with SIGNOFF OPEN. Passed: lock, size, structure, bench, design, equiv,
+  coverage, placement, rtl, gatesim, mutants, crossings, power, grid, macros, ir, parasitics, corners,
+  exceptions, constrained, sdc, levels and goals. Open, with their rows in `signoff/pending`: slack
+  (setup -543 ps at SS, hold -81 ps at FF), electrical (1,965 pins over the 0.32 ns slew limit at SS,
+  worst 0.90 ns), clocks (58 clock pins over 60 ps at TT, port registers up to 91 ps from the mean
+  against 47 ps), lvs (664 shorts), routing (1,960 shorts) and drc (2,111 markers in the sampled
+  windows). The run before it, top-route-2, failed clocks, levels and record as well (see
+  `runs/top_route_2.rst`); the flow changes between the two came from reading its misses.
+- Top timing on extracted parasitics: setup -416 ps at SS on top-route-2 and -543 ps on top-route-3,
+  output setup about -435 ps, hold -114 and -49 ps at SS. Two causes are structural and no repair closes them:
   `axiN_wready` and `cmpN_valid` drive the enables of 50 to 60 leaf copies of a clock gate within their
   470 and 380 ps input budgets, and the clamp enables and the core reset copy each reach some 4,000 data
   inputs across the spine. Both need an RTL change (registered ready into the skid registers' gates,
@@ -134,7 +136,11 @@ stands in `signoff/pending` with its figure.
   hold -8.9 ps at SS and -19.8 ps at FF with slice-port skew up to +84.1 ps. Its bad inputs were run on
   these netlists: the copy with a loaded `u_slice3` clock fails with that slice's port skew at +273.4
   and -314.4 ps (the others stay within 157.6 ps), and a missing slice SPEF stops the run. Since the
-  good netlists fail too, that bad run shows the check's reach only through its figures.
+  good netlists fail too, that bad run shows the check's reach only through its figures. On top-route-3's
+  netlist the scan flush passed all 29 chains and the acceptance power cycle passed (its runs without
+  reset and with the clamps bypassed failing); flat timing fails in every session, in `func` at SS with
+  setup -542.5 ps, hold -49.4 ps and slice-port skew up to +144.5 ps, and in `shift` with hold -46.8 ps
+  at FF.
 - `make signoff` was not run from an empty build folder in one go; it needs about six hours (slice 1.5,
   top 2, sign-off of both and the own checks 2.5), more than was left. Each of its stages ran from
   sources into an empty build folder during the runs above, and the sign-off runs and checks ran on
