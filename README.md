@@ -120,7 +120,8 @@ stands in `signoff/pending` with its figure.
   134. The layout with these changes (top-route-3) was routed: hold improved (-80.8 ps at FF against
   -102.0) but setup is 115 ps worse (-542.5 ps at SS) and the router left 12,078 markers against 9,749
   (see `runs/top_route_3.rst`).
-- Top routing: the detailed route stops after two passes and leaves 9,749 DRC markers, in the spine
+- Top routing: the detailed route stops after two passes and leaves 9,749 (top-route-2) and 12,078
+  (top-route-3) DRC markers, in the spine
   along the slices' port edges, where 1,090 slice pins stand on M5 at a 96 nm pitch, and at the west
   pins. The full router had 33,000 violations at its second pass after 43 minutes.
 - The global router counts M7 as blocked over the slices while M7 is its top layer, so the top routes
