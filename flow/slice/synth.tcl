@@ -22,6 +22,13 @@ read_slang --keep-hierarchy --ignore-assertions --top $design {*}$rtl_files
 setattr -unset init
 hierarchy -check -top $design
 
+# register arrays as flops
+# The memory passes in synth merge neighbouring words and name the flops after the merged word (s2_pixel[0][32]
+# holds s2_pixel[1][0]), so the final netlist's registers could not be paired with the RTL's. Mapped here, each
+# word keeps its own index.
+memory_collect
+memory_map
+
 # units keep their own module, so that cells are counted per unit; elaboration names a module after its
 # instance (ptc_search$ptc_slice.u_search)
 set unit_modules {}
