@@ -11,6 +11,7 @@ module ptc_slice_tb;
   localparam int WARMUP_TILES = 8;
   localparam int BUSY_GRACE = 1;
   localparam int RISE_GRACE = 2;
+  localparam int SLOT_FRAMES = 32;
 
   // clock
   real period_ns = 0.943;
@@ -564,6 +565,7 @@ module ptc_slice_tb;
   endtask
 
   task automatic start_case(input string name);
+    feed_limit = 0;
     load_case(name);
     cfg_enable = 1'b1;
     apply_reset(5);
@@ -630,12 +632,18 @@ module ptc_slice_tb;
 
   // every tile of a case sent alone as a frame of its own, with the header line and marker the slice must
   // then send; a tile whose header byte is overwritten before its write-back in the case is left out.
-  // The tiles get new indices that walk through every line slot and header byte, since the coding of a
-  // tile does not depend on its index.
+  // The tiles get new indices, since the coding of a tile does not depend on its index.
   logic [543:0] case_inputs [0:MAX_LINES-1];
+  logic [543:0] case_beats [0:MAX_LINES-1];
+  int single_first_input [0:MAX_LINES-1];
+  int single_first_beat [0:MAX_LINES-1];
+  int single_beats [0:MAX_LINES-1];
+  int single_header [0:MAX_LINES-1];
+  int single_total = 0;
+  int case_tiles = 0;
   int frame_count = 0;
 
-  task automatic build_single_tile_frames();
+  task automatic collect_single_tiles();
     int tile_first_input [0:MAX_LINES-1];
     int tile_first_beat [0:MAX_LINES-1];
     int tile_beats [0:MAX_LINES-1];
@@ -647,9 +655,6 @@ module ptc_slice_tb;
     int ordinal;
     int beat_number;
     int key;
-    int place;
-    int kept;
-    int inputs;
     bit overwritten;
     logic [543:0] line;
     logic [19:0] tile;
@@ -669,6 +674,7 @@ module ptc_slice_tb;
 
     ordinal = 0;
     for (int i = 0; i < tile_total; i++) begin
+      case_beats[i] = tile_expected[i];
       if (i == 0 || tile_expected[i-1][535]) begin
         tile_first_beat[ordinal] = i;
         tile_beats[ordinal] = tile_expected[i][538:537] + 1;
@@ -707,47 +713,84 @@ module ptc_slice_tb;
       end
     end
 
-    kept = 0;
-    inputs = 0;
+    single_total = 0;
+    for (int o = 0; o < ordinal; o++) begin
+      if (tile_header[o] >= 0) begin
+        single_first_input[single_total] = tile_first_input[o];
+        single_first_beat[single_total] = tile_first_beat[o];
+        single_beats[single_total] = tile_beats[o];
+        single_header[single_total] = tile_header[o];
+        single_total++;
+      end
+    end
+    case_tiles = ordinal;
+
+    input_total = 0;
     tile_total = 0;
     header_total = 0;
     marker_total = 0;
-    for (int o = 0; o < ordinal; o++) begin
-      if (tile_header[o] >= 0 && inputs + 5 <= MAX_LINES) begin
-        place = (5 * kept) % 32;
-        tile = {14'((13 * kept) % 32 + 32 * ((kept / 32) * 157 % 512)), 5'(place), 1'(kept / 3)};
-        for (int b = 0; b < 4; b++) begin
-          line = case_inputs[tile_first_input[o] + b];
-          line[531:512] = tile;
-          line[532] = kept[0];
-          input_lines[inputs] = line;
-          inputs++;
-        end
-        input_lines[inputs] = {10'd0, 1'b1, kept[0], 20'd0, 512'd0};
-        inputs++;
-
-        for (int b = 0; b < tile_beats[o]; b++) begin
-          line = tile_expected[tile_first_beat[o] + b];
-          line[531:512] = tile;
-          line[534] = kept[0];
-          tile_expected[tile_total] = line;
-          tile_total++;
-        end
-        header_expected[header_total] = {5'd0, 2'd0, 1'b0, 1'b1, kept[0], 2'd1, 6'd0, tile[19:6], 512'(tile_header[o]) << (8 * place)};
-        header_tile_bound[header_total] = tile_total;
-        header_first_beat[header_total] = tile_total - tile_beats[o];
-        header_total++;
-        marker_expected[marker_total] = {5'd0, 2'd0, 1'b0, 1'b1, kept[0], 2'd2, 20'd0, 512'd0};
-        marker_tile_bound[marker_total] = tile_total;
-        marker_header_bound[marker_total] = header_total;
-        marker_total++;
-        kept++;
-      end
-    end
-    input_total = inputs;
-    frame_count = kept;
+    frame_count = 0;
     ends_with_marker = 1'b1;
-    $display("%0d of %0d tiles of the case sent as frames of one tile", kept, ordinal);
+  endtask
+
+  task automatic add_single_tile_frame(input int source, input logic [19:0] tile);
+    logic [543:0] line;
+    bit frame;
+    frame = frame_count[0];
+    if (input_total + 5 > MAX_LINES || tile_total + single_beats[source] > MAX_LINES)
+      fail("frames of one tile too long for the bench");
+
+    for (int b = 0; b < 4; b++) begin
+      line = case_inputs[single_first_input[source] + b];
+      line[531:512] = tile;
+      line[532] = frame;
+      input_lines[input_total] = line;
+      input_total++;
+    end
+    input_lines[input_total] = {10'd0, 1'b1, frame, 20'd0, 512'd0};
+    input_total++;
+
+    for (int b = 0; b < single_beats[source]; b++) begin
+      line = case_beats[single_first_beat[source] + b];
+      line[531:512] = tile;
+      line[534] = frame;
+      tile_expected[tile_total] = line;
+      tile_total++;
+    end
+    header_expected[header_total] = {5'd0, 2'd0, 1'b0, 1'b1, frame, 2'd1, 6'd0, tile[19:6],
+                                     512'(single_header[source]) << (8 * tile[5:1])};
+    header_tile_bound[header_total] = tile_total;
+    header_first_beat[header_total] = tile_total - single_beats[source];
+    header_total++;
+    marker_expected[marker_total] = {5'd0, 2'd0, 1'b0, 1'b1, frame, 2'd2, 20'd0, 512'd0};
+    marker_tile_bound[marker_total] = tile_total;
+    marker_header_bound[marker_total] = header_total;
+    marker_total++;
+    frame_count++;
+  endtask
+
+  // the frames walk through every line slot and header byte
+  task automatic build_single_tile_frames();
+    collect_single_tiles();
+    for (int n = 0; n < single_total; n++)
+      add_single_tile_frame(n, {14'((13 * n) % 32 + 32 * ((n / 32) * 157 % 512)), 5'((5 * n) % 32), 1'(n / 3)});
+    $display("%0d of %0d tiles of the case sent as frames of one tile", single_total, case_tiles);
+  endtask
+
+  // back to back, a run of frames in each line slot in turn
+  task automatic build_slot_frames();
+    int slot;
+    int i;
+    collect_single_tiles();
+
+    // one flat loop: verilator unrolled two nested loops of 32 into 1,024 inlined copies of the
+    // frame builder, and the C++ compiler did not finish
+    for (int n = 0; n < 32 * SLOT_FRAMES; n++) begin
+      slot = n / SLOT_FRAMES;
+      i = n % SLOT_FRAMES;
+      add_single_tile_frame(n % single_total, {14'(slot + 32 * ((157 * i) % 512)), 5'((5 * n) % 32), 1'(n / 3)});
+    end
+    $display("%0d frames of one tile, %0d in each line slot, from %0d tiles of the case", frame_count, SLOT_FRAMES, single_total);
   endtask
 
   task automatic run_single_tile_frames();
@@ -777,6 +820,26 @@ module ptc_slice_tb;
     $display("single tile frames: %0d tiles, worst latency %0d cycles", tiles_out, worst_latency);
   endtask
 
+  task automatic run_slot_frames();
+    real interval;
+    check_latency = 1'b1;
+    input_gaps = 1'b0;
+    marker_gap = 0;
+    ready_mode = 0;
+    worst_latency = 0;
+    start_case("slice_mix");
+    build_slot_frames();
+    feed_limit = input_total;
+    wait_for_outputs(64 * input_total + 2000);
+    drain();
+    interval = mean_interval();
+    $display("frames of one tile back to back: %0d tiles, interval %0.3f cycles, worst latency %0d cycles",
+             tiles_out, interval, worst_latency);
+    report_intervals("frames of one tile back to back");
+    if (interval > real'(TILE_CYCLES))
+      fail($sformatf("tile interval %0.3f cycles in frames of one tile, limit %0d", interval, TILE_CYCLES));
+  endtask
+
   // the transfers before and after a marker are held back, so that the marker meets an idle slice
   task automatic run_gaps(input string name);
     check_latency = 1'b1;
@@ -784,7 +847,6 @@ module ptc_slice_tb;
     marker_gap = 200;
     ready_mode = 0;
     worst_latency = 0;
-    feed_limit = 0;
     start_case(name);
     feed_limit = input_total;
     wait_for_outputs(64 * input_total + 2000);
@@ -885,7 +947,10 @@ module ptc_slice_tb;
       "pal6": run_back_to_back("slice_pal6", 1'b0, 1'b1);
       "mix": run_back_to_back("slice_mix", 1'b0, 1'b0);
       "stalls": run_stalls();
-      "frames": run_single_tile_frames();
+      "frames": begin
+        run_single_tile_frames();
+        run_slot_frames();
+      end
       "reset": run_reset();
       "headers": run_headers();
       default: fail({"unknown test ", test_name});
