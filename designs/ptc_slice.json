@@ -25,7 +25,8 @@
       "tests/cases/slice_pal7.count.hex", "tests/cases/slice_pal7.slice_in.hex", "tests/cases/slice_pal7.slice_out.hex",
       "tests/cases/slice_pal6.count.hex", "tests/cases/slice_pal6.slice_in.hex", "tests/cases/slice_pal6.slice_out.hex",
       "tests/cases/slice_mix.count.hex", "tests/cases/slice_mix.slice_in.hex", "tests/cases/slice_mix.slice_out.hex",
-      "tests/cases/slice_evict.count.hex", "tests/cases/slice_evict.slice_in.hex", "tests/cases/slice_evict.slice_out.hex"
+      "tests/cases/slice_evict.count.hex", "tests/cases/slice_evict.slice_in.hex", "tests/cases/slice_evict.slice_out.hex",
+      "tests/cases/slice_lines.count.hex", "tests/cases/slice_lines.slice_in.hex", "tests/cases/slice_lines.slice_out.hex"
     ],
     "seconds": 2,
     "timescale": "1ns/1ps",

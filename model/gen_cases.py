@@ -277,6 +277,28 @@ def slice_evict():
     return [evicting] + singles
 
 
+# every line slot takes a whole line in random order, then a line with one header in each word, which the
+# first tile of a third line evicts. The slots take turns at random, and the third lines leave at the end of
+# the frame.
+def slice_lines():
+    rng = random.Random(1007)
+    turns = []
+    for slot in range(32):
+        first, second, third = (slot + 32 * tag for tag in rng.sample(range(512), 3))
+        words = [4 * word + rng.randrange(4) for word in range(8)]
+        rng.shuffle(words)
+        tiles = even_tiles(first, rng.sample(range(32), 32))
+        tiles += even_tiles(second, words)
+        tiles += even_tiles(third, [rng.randrange(32)])
+        turns.append(tiles)
+
+    order = []
+    while any(turns):
+        tiles = rng.choice([tiles for tiles in turns if tiles])
+        order.append(tiles.pop(0))
+    return [[(tile, mixed_tile(rng)) for tile in order]]
+
+
 # top cases
 
 def top_noise():
@@ -376,6 +398,7 @@ SLICE_CASES = {
     "slice_pal6": lambda: slice_palette(1004, 6),
     "slice_mix": slice_mix,
     "slice_evict": slice_evict,
+    "slice_lines": slice_lines,
 }
 
 TOP_CASES = {

@@ -854,7 +854,7 @@ module ptc_slice_tb;
     $display("%s with input gaps: %0d tiles, worst latency %0d cycles, seed %0d", name, tiles_out, worst_latency, seed);
   endtask
 
-  // every tile of the first frame evicts a line, then frames of one tile, then input gaps
+  // evictions, then every line slot filled and partly filled again, then input gaps
   task automatic run_headers();
     real evicting;
     real single;
@@ -865,6 +865,7 @@ module ptc_slice_tb;
              evicting, single);
     if (evicting > real'(TILE_CYCLES))
       fail($sformatf("tile interval %0.3f cycles while every tile evicts, limit %0d", evicting, TILE_CYCLES));
+    run_back_to_back("slice_lines", 1'b0, 1'b1);
     run_gaps("slice_mix");
   endtask
 
