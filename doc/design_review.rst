@@ -10,7 +10,7 @@ latency budget) was then checked in the same way, with the results in the second
 The coverage column names the testbench run (by its plusargs), the make target or the check that covers
 the fix. A status of passed means that the run has been carried out on the current RTL and passed. Both
 testbenches pass every run on the current RTL under the sign-off command's lock, design, bench, coverage
-and mutant checks. The slice runs cover 99.7% of lines and branches and catch 27 of 30 mutants and 18 of
+and mutant checks. The slice runs cover 99.7% of lines and branches and catch 29 of 30 mutants and 18 of
 20 in control logic, and the top runs cover every line and branch and catch 27 of 30 and 17 of 20. A run
 marked planned has not been carried out yet.
 
@@ -302,7 +302,7 @@ RTL changes
      - The header cache counts as idle only with an empty event queue. At the top the other slice of the
        stream, or the frame's outstanding writes, held ``idle`` low in every case worked through, so no
        wrong status bit was shown there.
-     - slice testbench, ``+test=headers`` with seed 3. Its second part sends ``slice_mix`` with input
+     - slice testbench, ``+test=headers`` with seed 3. Its last part sends ``slice_mix`` with input
        gaps and holds the transfers before and after every marker back by 200 cycles, so that the
        markers of the empty frame and of the frame of full lines reach an idle slice. Without the fix
        the run fails with ``sts_idle`` high while work is in flight, with every seed from 1 to 40.

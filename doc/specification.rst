@@ -191,9 +191,18 @@ tiles use about half of the W channel and keep the full rate.
      - the 366 tiles of ``+test=mix``, each a frame of its own, sent once the previous one is done
      -
      - 19
+   * - slice, ``+test=frames``
+     - 1,024 frames of one tile from ``+test=mix``, sent back to back, 32 in each line slot in turn
+     - 7.999
+     - 19
    * - slice, ``+test=headers``
      - 160 raw tiles, every one evicting a line, then 40 frames of one tile of every kind
      - 8.000 while tiles evict, 7.923 in frames of one tile
+     - 19
+   * - slice, ``+test=headers``
+     - 1,312 tiles of every kind in one frame: each line slot takes a full line, then one header in
+       every word of a second line, which a third line evicts
+     - 8.000
      - 19
    * - slice, ``+test=headers``
      - the tiles of ``+test=mix`` with random input gaps, every marker sent alone

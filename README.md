@@ -49,7 +49,7 @@ rest on the SRAMs' typical-only models are estimates.
 | bump split, VDDC to VDD | three to one by count | 32 to 10, VSS 42 | `make top-ir` |
 | static IR at workload power | top 1.9%, slice 0.5% | slice 0.43% (VSS), 0.41% (VDD); top VDD 0.83%, VDDC 1.20%, VSS 1.18% (own estimate at placement) | slice-route-4, sign-off; `make top-ir` on top-route-2 |
 | slice power | stated | 43.8 mW at TT on the workload | slice-route-4, sign-off |
-| mutants | 85% of 30, 70% of 20 in control | slice 27 of 30, 18 of 20; top passes | slice-route-4 and top-route-3, sign-off |
+| mutants | 85% of 30, 70% of 20 in control | slice 29 of 30, 18 of 20; top passes | slice: function checks on commit `e175482`; top-route-3, sign-off |
 | coverage | 90% of lines and branches | slice 99.7% and 99.7%, top 100% and 100% | sign-off of each level |
 
 ## Use
@@ -156,10 +156,20 @@ stands in `signoff/pending` with its figure.
   the slice. P stays 8, since at P = 4 the 20-cycle latency cannot be met (specification, choice of P).
 - Finding C10 of the design review is open: a frame end that leaves 20 or more valid header lines,
   followed at once by raw tiles, breaks the 20-cycle latency. The specification states the condition.
-- Mutants that survive the slice's testbench: a staging address bit stuck at 1 (it needs 9 tiles held
-  at once), two header-cache terms (`head_slot_written` bit 5, `line_slot != 5` in `flush_other`), a
-  reset constant in the packer's `issue_row` and the packer's `busy` term of `sts_idle`, which the other
-  idle terms cover. None has a better test yet.
+- Mutants: `signoff run signoff/ptc_slice.toml --only design,bench,coverage,mutants` on commit `e175482`
+  passed, with 29 of 30 and 18 of 20 caught and 99.7% of lines and branches covered. The two header-cache
+  mutants that survived before are now caught: `head_slot_written` bit 5 lost in slot 29 by the
+  `headers` run (case `slice_lines`, header line 0177d differs in word 5) and `line_slot != 5'(s)` stuck
+  at 1 in slot 15 by the `frames` run (frames of one tile back to back, tile 333ec at 21 cycles against
+  20). The new phases have not been run on the synthesized or final netlist. Three mutants survive. Each
+  is reasoned below to change no output, which is not a proof: the prover did not decide them in its
+  time, and the testbench may not look inside the slice, so no bench check backs the reasoning.
+
+  | mutant | change | reasoning |
+  |---|---|---|
+  | 8 | staging bank 0 address bit 5 stuck at 1, so tile slots n and n + 8 share their even rows | a tile's slot is live from its row 0 write to its last staging read, and row 0 is written only while fewer than two tiles wait for the packer, so at most four consecutive slots are live (one written, two waiting, one read). At the ports up to 9 tiles are in flight in the `stalls` runs, so no port-level bound stands in for this one |
+  | 99 | reset value of the packer's `issue_row` 1 in place of 0 | `issue_row` is read only while a tile starts or is packed, and every start loads it with 1 |
+  | 107 | `active` and `pending_count` terms of the packer's `busy` stuck at 0 | a waiting or started tile keeps its entry in the mode selector's queue until its first build cycle and in the packer's burst queue from then on, and both hold `sts_idle` low |
 - Synthesis merges the three ports' `bready` registers into one flop. The architecture changes made while
   the RTL was written (index map in the palette store, ten-word output FIFO, port buffers) have not had a
   design review of their own.
