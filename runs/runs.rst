@@ -169,3 +169,23 @@ standard-cell area without the SRAMs. The record of each run is in the file name
      - not run
      - 57,403 cells, 8,993
      - top_exp_4.rst
+   * - top-exp-5
+     - ptc_top
+     - global route (experiment, flow only)
+     - -489.4
+     - -723
+     - -66.5
+     - 272, then 0
+     - not run
+     - 57,189 cells, 9,002
+     - top_exp_5.rst
+   * - top-exp-6
+     - ptc_top
+     - placement (experiment, RTL and flow)
+     - -89.9 (ideal clocks)
+     - -0.45
+     - +6.3
+     - not run
+     - not run
+     - 38,680 synthesized
+     - top_exp_6.rst

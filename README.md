@@ -167,6 +167,16 @@ stands in `signoff/pending` with its figure.
   -374 ns. The worst path got no better (-511 against -498 ps), and hold and overflow got worse, so
   the changes were not taken into the design. `axiK_wready` still reaches the W buffer's clock-gate
   enables.
+- Experiment top-exp-5 (`runs/top_exp_5.rst`) changed the top's flow only: port and scan buffers at the
+  spine edge across from their pins, the SDC read on the parasitics it is judged on, and a slice clock
+  trunk of BUFx16f every 120 um. At global route the scan outputs and most W output paths closed, but the
+  worst path (-489 ps, a clamp enable) and the total (-723 ns) are held by the classes that need the
+  RTL, and hold at FF went from -35.4 to -66.5 ps with a wider clock spread. On branch `top-timing` the
+  RTL of top-exp-4 and a W buffer of two entries, on which `wready` moves only the read pointer, have
+  been made and pass `make test`, the bench, design and coverage checks of sign-off and `check-upf`.
+  Experiment top-exp-6 (`runs/top_exp_6.rst`) took them only to placement, where the new `wready` paths
+  into the W buffer's control flops miss by up to 90 ps with ideal clocks. The tree and global route of
+  this RTL have not run.
 - Size: the slice synthesizes to 49,887 cells and the top to 38,808, against the statement's estimates
   of 28,000 and 17,000, so six slices and the top come to about 408,000 placed cells in place of
   185,000. The search's equality compares and the packer with its 10-word output FIFO take most of
