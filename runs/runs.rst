@@ -189,3 +189,13 @@ standard-cell area without the SRAMs. The record of each run is in the file name
      - not run
      - 38,680 synthesized
      - top_exp_6.rst
+   * - slice-route-6
+     - ptc_slice
+     - sign-off, SIGNOFF FAIL (ir; rtl failed only on its stale pending row)
+     - +3.6
+     - 0
+     - +4.4
+     - 0
+     - 0
+     - 58,731 cells, 9,208
+     - slice_route_6.rst

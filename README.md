@@ -10,21 +10,20 @@ top stays on VDD. The design targets ASAP7 at 1.06 GHz and is built as two level
 
 ![ptc_top routed](doc/images/ptc_top_routed.png)
 
-The routed top (run top-route-3, drawn by `make top-picture-routed`): the six slices in light blue with
+The routed top (run top-route-4, drawn by `make top-picture-routed`): the six slices in light blue with
 the top's M7 straps over them, two above and four below the spine, the north-east notch blocked,
 compositor pins on the west edge, AXI4 pins in four groups a port on the south edge, and ring and scan
 pins on the north edge.
 
 **Status: neither level of the current flow is signed off.** The slice of the frozen RTL passed `signoff run`
-(SIGNOFF PASS, run slice-route-4, judged again on its current GDS, recorded in `runs/signoff.csv`). The
-current flow (commit `4b6c694`, whose synthesis repeats exactly and whose routed ECO also repairs hold)
-rebuilt it from an empty folder in `make signoff` (run slice-route-5): SIGNOFF FAIL, with the rtl check
-alone failing (see Open items). The top
-has been through the whole flow to GDS and hand-off views, and full `signoff run`s of it in every mode at
-SS, TT and FF ran to their end: SIGNOFF FAIL on top-route-2, then SIGNOFF OPEN on top-route-3, the
-layout of the current flow, whose misses all stand in `signoff/pending` and whose figures are in
-`runs/signoff.csv` (see Open items). RTL freeze is declared at commit `9b6f986`: later RTL changes need a
-reason from a report, a review or a failing test.
+(SIGNOFF PASS, run slice-route-4, judged again on its current GDS, recorded in `runs/signoff.csv`).
+`make signoff` has run to its end once, on commit `4b6c694` in two starts from an empty build folder:
+both levels were built to GDS and their views and signed off in every mode at SS, TT and FF, and the
+project's own checks ran on the final netlists (runs slice-route-5 and top-route-4). The slice failed
+the rtl check alone, and the top failed with the misses listed under Open items. On the current commit
+the slice (slice-route-6) passes the rtl check and misses the IR drop limit by 0.066 points. Every
+sign-off miss stands in `signoff/pending` with its figure. RTL freeze is declared at commit `9b6f986`:
+later RTL changes need a reason from a report, a review or a failing test.
 
 ## Targets and results
 
@@ -36,8 +35,8 @@ rest on the SRAMs' typical-only models are estimates.
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, slice | 0.943 ns | setup slack +1.0 ps, hold slack +1.3 ps, 42,224 endpoints | slice-route-4, sign-off |
-| core clock, slice, current flow | 0.943 ns | setup slack +0.5 ps, hold slack +4.7 ps, 42,224 endpoints (sign-off failed rtl) | slice-route-5, sign-off in `make signoff` on commit `4b6c694` |
-| core clock, top | 0.943 ns | setup -543 ps at SS (6,596 of 24,377 endpoints), hold -49 ps at SS and -81 ps at FF; missed | top-route-3, sign-off |
+| core clock, slice, current flow | 0.943 ns | setup slack +3.6 ps, hold slack +4.4 ps, 42,220 endpoints (sign-off failed ir) | slice-route-6, sign-off on commit `2a4f6c0` |
+| core clock, top | 0.943 ns | setup -517 ps at SS (6,055 of 24,376 endpoints), hold -16 ps at SS and -36 ps at FF; missed | top-route-4, sign-off in `make signoff` |
 | tile rate (`tile_interval_ratio`) | at most 1.0 at both levels | 1.0 at both levels: 8.000 cycles a tile at P = 8 | slice and top bench, workload run |
 | latency, last row in to last beat out | at most 20 cycles | 18 on the workload, 19 worst (palette tiles) | slice bench, all runs |
 | raw tiles at the AXI4 ports | stated | 8.062 cycles a tile a slice (W-limited) | top bench, raw run |
@@ -97,15 +96,15 @@ Verilog, KLayout, Python 3 and the ASAP7 platform of OpenROAD-flow-scripts at `$
 Nothing below is signed off. Each item is a miss, a step not run or a weakness, and each sign-off miss
 stands in `signoff/pending` with its figure.
 
-- Top sign-off, run top-route-3 (the current flow): a full `signoff run signoff/ptc_top.toml` ran to
-  its end in 107 minutes with SIGNOFF OPEN. Passed: lock, size, structure, bench, design, equiv,
-  coverage, placement, rtl, gatesim, mutants, crossings, power, grid, macros, ir, parasitics, corners,
-  exceptions, constrained, sdc, levels and goals. Open, with their rows in `signoff/pending`: slack
-  (setup -543 ps at SS, hold -81 ps at FF), electrical (1,965 pins over the 0.32 ns slew limit at SS,
-  worst 0.90 ns), clocks (58 clock pins over 60 ps at TT, port registers up to 91 ps from the mean
-  against 47 ps), lvs (664 shorts), routing (1,960 shorts) and drc (2,111 markers in the sampled
-  windows). The run before it, top-route-2, failed clocks, levels and record as well (see
-  `runs/top_route_2.rst`); the flow changes between the two came from reading its misses.
+- Top sign-off, run top-route-4 (the top of `make signoff` on commit `4b6c694`): a full `signoff run
+  signoff/ptc_top.toml -j 8` ran to its end in 14,396 s with SIGNOFF FAIL. Passed: lock, size, design,
+  structure, bench, equiv, coverage, rtl, gatesim, mutants, placement, crossings, grid, macros,
+  parasitics, corners, exceptions, constrained, sdc, power, ir and goals. Open: slack (setup -517 ps at
+  SS, output setup -361 ps, hold -36 ps at FF), electrical (2,213 pins over the 0.32 ns slew limit at
+  SS), clocks (59 clock pins over 60 ps at TT, port registers up to 89 ps from the mean), lvs (716
+  shorts), routing and drc. Failed: levels, because the slice it was built on failed rtl, and record,
+  because setup and hold moved from the recorded top-route-3 figures and no `--record` run has been made
+  for this layout. All have rows in `signoff/pending` (see `runs/top_route_4.rst`).
 - Top timing on extracted parasitics: setup -416 ps at SS on top-route-2 and -543 ps on top-route-3,
   output setup about -435 ps, hold -114 and -49 ps at SS. Two causes are structural and no repair closes them:
   `axiN_wready` and `cmpN_valid` drive the enables of 50 to 60 leaf copies of a clock gate within their
@@ -132,6 +131,11 @@ stands in `signoff/pending` with its figure.
 - The global router counts M7 as blocked over the slices while M7 is its top layer, so the top routes
   globally with M8 as its top layer and every M8 track taken away (run top-route-1). No signal wire is
   on M8, but the setting is a workaround.
+- The project's own checks on the final netlists of top-route-4 and slice-route-5, in `make signoff`:
+  the scan flush, the acceptance power cycle (with its two runs that must fail), the SLVT share, clamps,
+  floorplan, UPF and `top-ir` (VDD 0.59%, VDDC 1.20%, VSS 1.14%) passed, each with its bad input
+  rejected. Flat timing failed: setup -517.4 ps at SS in `func`, hold -41.6 ps at FF, and slice-port
+  skew up to 103.8 ps (`u_slice4` `out_data[178]`) against 47 ps.
 - The project's own checks on the final netlists of top-route-2 and slice-route-4: the scan flush passed
   all 29 chains of both levels, and the acceptance power cycle passed (1,200 tiles, 10,140 top flops free
   of unknowns after reset, its runs without reset and with the clamps bypassed failing as they must).
@@ -147,20 +151,19 @@ stands in `signoff/pending` with its figure.
   reset and with the clamps bypassed failing); flat timing fails in every session, in `func` at SS with
   setup -542.5 ps, hold -49.4 ps and slice-port skew up to +144.5 ps, and in `shift` with hold -46.8 ps
   at FF.
-- `make signoff` has not run to its end. Its run on commit `4b6c694`, in a new checkout with an empty
-  build folder, built the slice to its views in 8,142 s and signed it off (slice-route-5, SIGNOFF FAIL
-  on rtl alone, below). It then built the top to GDS and its views in 11,577 s (top-route-4, `runs/top_route_4.rst`,
-  11,189 router markers left after its two passes). The run was stopped there, because on this machine the detailed routes took 2.7 times as long as
-  before (85 minutes for the slice, 54 minutes a pass for the top) and the top's sign-off no longer
-  fitted. The top's sign-off and the project's own checks did not run on that build. CI runs the flow
-  to placement and the function sign-off of both levels.
-- Slice rtl check, slice-route-5: 656 of the final netlist's 9,877 registers are unmatched (595) or
-  differ (61) against the RTL, all of them in `u_search`. The same run proved the final netlist equal
-  to the synthesized one (equiv), and the rtl check alone passed on that synthesized netlist in a
-  diagnosis run outside the repository. Synthesis merges the pairs of equal registers in
-  `s2_duplicate`. The kept flop carries one partner's name, and in the final netlist its D net has a
-  name the back end gave. The next step is to name registers before synthesis merges them. It has not
-  been made, so the row `ptc_slice:rtl` stands in `signoff/pending`.
+- `make signoff` on commit `4b6c694` ran in two starts. The first, with an empty build folder, built
+  both levels to their views (8,142 s for the slice, 11,577 s for the top) and signed off the slice, and
+  was then stopped for time. The second, in the same folder, took every built stage unchanged and ran
+  both sign-offs and the own checks (16,814 s): 18 steps passed and 3 failed (the slice's sign-off, the
+  top's sign-off and flat timing). Its top was built on the views of slice-route-5, so the fix in
+  slice-route-6 has not yet been through the top. CI runs the flow to placement and the function
+  sign-off of both levels.
+- Slice IR drop, slice-route-6: 0.566% on VSS and 0.544% on VDD at `clkbuf_u_store_u_macro` against
+  0.5%. Slice-route-5 read 0.43% with that buffer in the same place and the same power. The cause has
+  not been read, so the row `ptc_slice:ir` stands in `signoff/pending`. The rtl check of slice-route-5
+  (656 registers unpaired in `u_search`) is fixed: synthesis had merged neighbouring words of the
+  register arrays and named their flops after the merged word, and now maps the arrays to flops first
+  (`runs/slice_route_6.rst`).
 - Experiment top-exp-4 (`runs/top_exp_4.rst`, patch `runs/top_exp_4.patch`) made the RTL changes
   named under top timing above for the clamp enables, the core reset and the skid registers, and placed the port
   buffers over their pins. At global route it took the top's total negative slack from -685 to
@@ -188,7 +191,7 @@ stands in `signoff/pending` with its figure.
   mutants that survived before are now caught: `head_slot_written` bit 5 lost in slot 29 by the
   `headers` run (case `slice_lines`, header line 0177d differs in word 5) and `line_slot != 5'(s)` stuck
   at 1 in slot 15 by the `frames` run (frames of one tile back to back, tile 333ec at 21 cycles against
-  20). The new phases have not been run on the synthesized or final netlist. Three mutants survive. Each
+  20). The new phases passed on the final netlist in slice-route-6's gatesim (24 of 24). Three mutants survive. Each
   is reasoned below to change no output, which is not a proof: the prover did not decide them in its
   time, and the testbench may not look inside the slice, so no bench check backs the reasoning.
 
