@@ -78,8 +78,8 @@ The ir check failed: 3.96 mV (0.566%) on VSS and 3.81 mV (0.544%) on VDD, both a
 ``clkbuf_u_store_u_macro``, the BUFx8 that hangs ``u_store``'s SRAM on the register tree, against
 0.5%. The same buffer was the worst point in slice-route-5 as well (2.85 mV on VDD, 0.41%), and the power
 is within 0.2%. Read from sign-off's ``VDD.voltage.csv``: the buffer now stands one row higher, at
-y = 133.11 um, at the end of a short row that stops against the SRAM, where the rail is fed only along
-M1 from the nearest strap. The floorplan grew by 76 um2 with the synthesized area, which moved the rows
+y = 133.11 um, beside the end cell of its row (``PHY_EDGE_ROW_488_2_Right_614``), where the row stops against the
+SRAM. How the rail is fed there was not read. The floorplan grew by 76 um2 with the synthesized area, which moved the rows
 around the SRAM. No fix has been made or run. Keeping the SRAMs' clock buffers off the row ends at the
 macro edge, or a strap over that corner, would address it. The miss stands in
 ``signoff/pending`` as ``ptc_slice:ir``. This slice's views have not been given to the top: the top of

@@ -160,7 +160,7 @@ stands in `signoff/pending` with its figure.
   sign-off of both levels.
 - Slice IR drop, slice-route-6: 0.566% on VSS and 0.544% on VDD at `clkbuf_u_store_u_macro` against
   0.5%. Slice-route-5 read 0.41% at the same buffer with the same power. The buffer now stands at the
-  end of a short row against the SRAM, fed along M1 from the nearest strap. No fix has been made, so the
+  end of its row against the SRAM (how the rail is fed there was not read). No fix has been made, so the
   row `ptc_slice:ir` stands in `signoff/pending`. The rtl check of slice-route-5
   (656 registers unpaired in `u_search`) is fixed: synthesis had merged neighbouring words of the
   register arrays and named their flops after the merged word, and now maps the arrays to flops first
