@@ -582,8 +582,10 @@ This finding comes from the global routes of top-exp-10 to top-exp-13 (``runs/to
        global router keeps no reserve on M4 and M6 and a smaller one on M2, M3 and M5. The crossing
        count itself is set by the plan: each of the 576 W bits of port 2 is fed from both slices, so
        one of the two wires crosses any cut between their output pins, and the leg's 535 wires to
-       ``u_slice5`` cross too. If the reserves are not enough, the spine under the notch must grow or
-       the plan must carry fewer wires there, which the architecture decides.
-     - global route overflow and setup by class at global route (top-exp-13), then the detailed route's
-       marker map
-     - open
+       ``u_slice5`` cross too. The rest was placement: the leg stood centred between the two slices,
+       where their outputs cross to the W lanes, and 2,338 nets crossed the spine 20 um west of the
+       slices' gap. The leg now stands over ``u_slice4``'s in_data pins, so only its bus to
+       ``u_slice5`` crosses there, and at most 1,554 nets cross any cut under the notch.
+     - global route overflow and setup by class at global route (top-exp-13, top-exp-16), then the
+       detailed route's marker map
+     - fixed at global route (top-exp-16: overflow 174 from 7,718); detailed route not run

@@ -847,11 +847,13 @@ They are placed on M4 and M6 at every second track. The ASAP7 technology LEF giv
 and 1,607 pins take 88.16 um. With 1 um of margin at each end, rounded up to the 0.27 um row height, the
 spine is 90.18 um tall in the west half and 45.09 um under the notch. There it holds about 940 M4,
 700 M6 and 1,150 M2 tracks, less the power grid's straps and cuts. That part of the spine carries more
-than stream 2's 535 wires to the leg. The leg stands between the in_data pins of ``u_slice4`` and
-``u_slice5`` and feeds both, and each of the two slices' outputs reaches all eight W lanes of port 2,
-which span both slices. At least 1,050 wires therefore cross the middle of that spine, and the placed
-top of top-exp-11 has 2,163 nets across it, repeaters and local nets included, which is about as many as
-its horizontal tracks.
+than stream 2's 535 wires to the leg. The leg stands over the in_data pins of ``u_slice4`` and feeds
+both lower-right slices, and each of the two slices' outputs reaches all eight W lanes of port 2, which
+span both slices. At least 1,050 wires therefore cross the gap between ``u_slice4`` and ``u_slice5``:
+the leg's bus to ``u_slice5`` and one of the two sources of every W bit. The placed top of top-exp-16 has
+1,448 nets across that gap and at most 1,554 across any cut under the notch, repeaters and local nets
+included. With the leg centred between the two slices (top-exp-13), 2,338 nets crossed the spine 20 um
+west of the gap, more than its horizontal tracks.
 
 The box follows from the slice's own size, w x h = 173.286 x 134.460 um, with gaps of 10 um between
 slices, margins of 7 um at the west and east edges and 4 um at the south and north edges:

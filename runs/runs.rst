@@ -339,3 +339,13 @@ standard-cell area without the SRAMs. The record of each run is in the file name
      - not run
      - not read
      - top_exp_13.rst
+   * - top-exp-16
+     - ptc_top
+     - global route (leg over ``u_slice4``'s in_data pins, from top-exp-13's grid)
+     - -295.4
+     - -26.8
+     - -21.6
+     - 174 (1 in the report)
+     - not run
+     - 63,257 cells
+     - top_exp_16.rst

@@ -373,24 +373,22 @@ def check_top(block, settings):
     check(buffers > 0 and not aside, "%d AXI4 port buffers beside their own lane over their pins (%d aside: %s)"
           % (buffers, len(aside), aside[:3]))
 
-    # stream 2 leg buffer between the in_data pins of u_slice4 and u_slice5, in the spine under the notch
-    centres = []
+    # stream 2 leg buffer over the in_data pins of u_slice4, in the spine under the notch
+    span = []
     for inst in slices:
-        if inst.getName() not in ("u_slice4", "u_slice5"):
+        if inst.getName() != "u_slice4":
             continue
-        xs = [(iterm.getBBox().xMin() + iterm.getBBox().xMax()) / 2 for iterm in inst.getITerms()
-              if iterm.getMTerm().getName().startswith("in_data")]
-        if xs:
-            centres.append((min(xs) + max(xs)) / 2)
-    if len(centres) != 2:
-        failures.append("MISS in_data pins of u_slice4 and u_slice5 not found")
+        span = [(iterm.getBBox().xMin() + iterm.getBBox().xMax()) / 2 for iterm in inst.getITerms()
+                if iterm.getMTerm().getName().startswith("in_data")]
+    if not span:
+        failures.append("MISS in_data pins of u_slice4 not found")
     else:
         leg = [inst for inst in block.getInsts() if inst.getName().startswith("u_steer2.g_long.u_leg.")
                and is_flop(inst.getMaster())]
         outside = [inst.getName() for inst in leg
-                   if not min(centres) <= (inst.getBBox().xMin() + inst.getBBox().xMax()) / 2 <= max(centres)
+                   if not min(span) <= (inst.getBBox().xMin() + inst.getBBox().xMax()) / 2 <= max(span)
                    or inst.getBBox().yMin() < edge or inst.getBBox().yMax() > notch[1]]
-        check(leg and not outside, "%d stream 2 leg registers between the in_data pins of u_slice4 and u_slice5 "
+        check(leg and not outside, "%d stream 2 leg registers over the in_data pins of u_slice4 "
               "(%d outside: %s)" % (len(leg), len(outside), outside[:3]))
 
 

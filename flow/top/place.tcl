@@ -148,10 +148,12 @@ for {set index 0} {$index < $count} {incr index} {
 
 # stream 2 leg buffer
 # The leg drives the in_data pins of u_slice4 and u_slice5 (330 ps budget) and takes their in_ready (377 ps),
-# while its own input has a whole cycle from the west edge. Its region is therefore centred between the two
-# slices' in_data pins, as wide as one slice's in_data span, above the W lanes there. The steering logic in
-# front of the slices' other inputs stays free. Fenced with the leg, it put the leg's in_ready register, which
-# follows the slice's own cfg_enable to in_ready arc, 62 ps short.
+# while its own input has a whole cycle from the west edge. Its region stands over u_slice4's in_data pins, as
+# wide as their span, above the W lanes there, so that only the one bus to u_slice5 crosses the spine between
+# the two slices. Centred between the slices (top-exp-13), the leg sat where both slices' outputs cross to the
+# W lanes, and the global route overflowed 7,700 times in the 30 um west of the slices' gap. The steering logic
+# in front of the slices' other inputs stays free. Fenced with the leg, it put the leg's in_ready register,
+# which follows the slice's own cfg_enable to in_ready arc, 62 ps short.
 set leg_members [dict create]
 foreach inst [$block getInsts] {
     if {[string first $leg_prefix [$inst getName]] == 0} { dict set leg_members [$inst getName] $inst }
@@ -174,8 +176,8 @@ foreach cell [get_fanin -to $leg_pins -flat -only_cells] {
     if {[set inst [free_logic $cell]] ne ""} { dict set leg_members [$inst getName] $inst }
 }
 lassign $leg_centres centre4 span centre5
-set leg_west [expr {(($centre4 + $centre5) / 2 - $span / 2) / $site_width * $site_width}]
-set leg_east [expr {(($centre4 + $centre5) / 2 + $span / 2) / $site_width * $site_width}]
+set leg_west [expr {($centre4 - $span / 2) / $site_width * $site_width}]
+set leg_east [expr {($centre4 + $span / 2) / $site_width * $site_width}]
 set leg_bottom $lane_bottom
 dict for {west entry} $lane_tops {
     lassign $entry east top

@@ -17,10 +17,10 @@ pins on the north edge.
 
 ![ptc_top placed](doc/images/ptc_top.png)
 
-The placed top of the revised RTL (run top-exp-13, drawn by `make top-picture`): the AXI4 pins spread
+The placed top of the revised RTL (run top-exp-16, drawn by `make top-picture`): the AXI4 pins spread
 along the whole south edge on every third M7 track, the W lanes of the three ports fenced in a row along
 the spine's south edge above their pins, the clamp banks along the slice edges, and the stream 2 leg
-between slices 4 and 5 under the notch.
+over the in_data pins of slice 4 under the notch.
 
 **Status: the slice is signed off; the top is not, so the design is not signed off.** The slice of the
 current commit passed `signoff run signoff/ptc_slice.toml` (SIGNOFF PASS, run slice-route-7, built on
@@ -44,12 +44,12 @@ parasitics. Figures that rest on the SRAMs' typical-only models are estimates.
 |---|---|---|---|
 | core clock, slice | 0.943 ns | setup slack +1.1 ps, hold slack +4.2 ps, 42,220 endpoints | slice-route-7, sign-off |
 | core clock, top | 0.943 ns | setup -517 ps at SS (6,055 of 24,376 endpoints), hold -36 ps at FF; missed | top-route-4, sign-off (earlier RTL) |
-| core clock, revised top | 0.943 ns | with ideal clocks at placement, worst setup -0.3 ps (one endpoint, top-exp-8); after the tree's repair -78.6 ps, hold -1.1 ps at FF; at global route setup -380 ps, hold -69 ps at FF; missed | top-exp-8, top-exp-13 |
+| core clock, revised top | 0.943 ns | with ideal clocks at placement, worst setup -16.5 ps; after the tree's repair -38.9 ps, hold +0.4 ps at FF; at global route setup -295 ps, hold -22 ps at FF; missed | top-exp-16 |
 | tile rate (`tile_interval_ratio`) | at most 1.0 at both levels | 1.0 at both levels: 8.000 cycles a tile at P = 8 | slice-route-7, sign-off; top bench, workload run |
 | latency, last row in to last beat out | at most 20 cycles | 18 on the workload, 19 worst (palette tiles) | slice bench, all runs |
 | raw tiles at the AXI4 ports | stated | 8.062 cycles a tile a slice, no gap inside a burst with `wready` high | top bench, raw run, on the revised RTL |
 | slice size | planned 56,000 cells, sign-off allows 1.5 times | 50,173 synthesized (44,638 counted by sign-off's size check), 58,794 placed | slice-route-7, sign-off |
-| top size | planned 34,000 cells, sign-off allows 1.5 times | 40,275 synthesized on the revised RTL, 64,327 after the tree | `make top-synth`; top-exp-13 |
+| top size | planned 34,000 cells, sign-off allows 1.5 times | 40,275 synthesized on the revised RTL, 63,257 after the tree | `make top-synth`; top-exp-16 |
 | slice outline (`die_area_um2`) | at most 23,800 um2 | 23,188 um2 (172.8 x 134.19 um) | slice-route-7, sign-off goals |
 | top outline (`die_area_um2`) | at most 276,000 um2 | 269,671 um2 (735.48 x 366.66 um, the L's bounding box), not yet judged by sign-off | top-exp-7, floorplan |
 | channels between slices | at most 12 um | 10.0 to 10.1 um | top-route-2, `make check-floorplan-top` |
@@ -114,16 +114,16 @@ stands in `signoff/pending` with its figure.
   slice outputs into clock-gate enables have no failing endpoint at global route. The H-tree (top-exp-9)
   holds the registers within about 130 ps of each other at SS. From top-exp-10 on, the AXI4 pins stand on
   every third M7 track, which lets the W wires cross the slices straight on M7 when routed alone. The
-  global route of the whole top is now limited by the spine under the notch (design review, finding F1):
-  about 2,160 nets cross the middle of that 45 um spine, about as many as its horizontal tracks, and the
-  router's overflow there detours the W outputs, the compositor inputs and the slice-to-lane paths. The
-  latest global route (top-exp-13, the committed flow) leaves an overflow of 7,718 and setup at -380 ps
-  (952 endpoints), hold at -69 ps at FF, with the W outputs the worst class. The tree stage itself now
-  meets the clock targets (no register beyond 47 ps of the mean, no clock pin over 60 ps), and the
-  global route spreads them again. The floorplan check misses one item on that placement (92.8% of a
-  5 um window under `u_slice1`'s pins, where the clamp gates grew to four-drive sizes under the flow's
-  slew limit on every pin; without the limit it passes, and placement setup is 38 ps worse). No detailed route
-  was started on the revised top, since timing is far from met.
+  global route of the whole top was limited by the spine under the notch (design review, finding F1)
+  until the stream 2 leg moved over `u_slice4`'s in_data pins (top-exp-16): the overflow fell from 7,718
+  to 174, and setup at global route from -380 to -295 ps (677 endpoints), hold at FF from -69 to -22 ps.
+  The worst class is now `u_steer1`'s input stage into `u_slice3`'s in_data (-295 ps), then the
+  compositor inputs of stream 1 (-210 ps) and the W outputs (-135 ps). The tree stage meets the clock
+  targets but for one clock pin at 86.6 ps, and the global route spreads the registers again (52 beyond
+  5% of the period). The floorplan check misses one item (92.8% of a 5 um window under `u_slice1`'s
+  pins, where the clamp gates grew to four-drive sizes under the flow's slew limit on every pin; without
+  the limit it passes, and placement setup is 38 ps worse, top-exp-15). No detailed route was started on
+  the revised top, since timing is far from met.
 - Top sign-off: the latest routed top is top-route-4, on the earlier RTL, with SIGNOFF FAIL (setup
   -517 ps at SS, output setup -361 ps, hold -36 ps at FF, 2,213 slew pins, clocks, 716 shorts from a
   detailed route stopped after two passes, routing, drc, levels and record; `runs/top_route_4.rst`).
