@@ -349,3 +349,13 @@ standard-cell area without the SRAMs. The record of each run is in the file name
      - not run
      - 63,257 cells
      - top_exp_16.rst
+   * - top-exp-17
+     - ptc_top
+     - global route only, on top-exp-16's tree (10% of nets timing critical in the router; not kept)
+     - -267.9
+     - -27.1
+     - -20.0
+     - 171 (in the router's table)
+     - not run
+     - 63,257 cells
+     - top_exp_16.rst

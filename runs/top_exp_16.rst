@@ -90,3 +90,21 @@ next run turns them on.
 The floorplan check passes 24 of 25 items, with the density miss under ``u_slice1``'s pins as in
 top-exp-13 (92.8%). The global-route stage's gate reads the congestion report (1), while the router's
 own final table gives 174; no detailed route was run.
+
+Global-route stage on top-exp-16's tree (top-exp-17)
+-----------------------------------------------------
+
+Three runs of the global-route stage alone took top-exp-16's tree database with a change each, none of which
+is in the flow:
+
+- clock balance and repair turned on: the balance added 11 buffers at the tap roots, and the estimate after its
+  incremental reroute stopped with EST-0104 (inconsistent parasitics state);
+- repair alone inside the incremental route: estimate_parasitics stopped with EST-0005;
+- repair moved ahead of the incremental route, as the platform's own flow runs it: repair_timing aborted in
+  the database's ECO commit (SIGABRT in the resizer's journal end).
+
+The W nets' detours come from the router's congestion rounds, not from the pins: in top-exp-16's guides 509
+of the 1,739 W nets run down the slice gaps on M3 or M5 although each port buffer stands over its pin. With
+the constraints read before routing and 10% of the nets given their way as timing critical (top-exp-17,
+``-critical_nets_percentage 10``), 508 still do, setup is -267.9 ps (TNS -27.1 ns) against -295.4 ps
+(-26.8 ns), and the W outputs stay at -138.7 ps (267 endpoints). The change is not kept.
