@@ -58,7 +58,7 @@ parasitics. Figures that rest on the SRAMs' typical-only models are estimates.
 | bump split, VDDC to VDD | three to one by count | 32 to 10, VSS 42 | `make top-ir` |
 | static IR at workload power | top 1.9%, slice 0.5% | slice 0.385% (VSS), 0.367% (VDD); top VDD 0.59%, VDDC 1.20%, VSS 1.14% (own estimate) | slice-route-7, sign-off; `make top-ir` on top-route-4 |
 | slice power | stated | 43.5 mW at TT on the workload | slice-route-7, sign-off |
-| mutants | 85% of 30, 70% of 20 in control | slice 29 of 30, 18 of 20; top 28 of 30, 16 of 20 | slice-route-7, sign-off; top: `--only mutants` on the W-path branch before the other revisions joined it |
+| mutants | 85% of 30, 70% of 20 in control | slice 29 of 30, 18 of 20; top 28 of 30, 16 of 20 | `signoff run signoff/ptc_slice.toml --only mutants` and `signoff run signoff/ptc_top.toml --only mutants`, both on commit `bf04e38` |
 | coverage | 90% of lines and branches | slice 99.7% and 99.7%, top 100% and 100% | slice-route-7, sign-off; top: `--only bench,coverage` on the revised RTL |
 
 ## Use
@@ -165,14 +165,32 @@ stands in `signoff/pending` with its figure.
   layout`, section ir) says that each instance of a hardened block draws its own run's power unless
   `macro_mw` names another figure, so its top ir check counts the slices; no top sign-off run on the
   signed-off slice has shown that figure yet.
-- Mutants: the slice catches 29 of 30 and 18 of 20. Three survive, each reasoned below to change no
-  output, which is not a proof: the prover did not decide them in its time, and the testbench may not
-  look inside the slice, so no bench check backs the reasoning.
+- Mutants, slice: 29 of 30 and 18 of 20 (`signoff run signoff/ptc_slice.toml --only mutants` on commit
+  `bf04e38`). Three survive. Each is reasoned below to change no output, which is not a proof, and no
+  better test has been added for any of them. The testbench may not look inside the slice, so no bench
+  check backs the reasoning. A sequential equivalence proof of mutants 99 and 107 (Yosys miter of the slice
+  with the SRAMs cut out and the clock gates taken as enables, ABC `&scorr` and `pdr` from a start of zeros)
+  stayed undecided after 30 minutes each. For mutant 8 a staging invariant was tried with ABC `pdr` on the
+  slice with the SRAM read data left free: no row is read before it is written, none is overwritten before
+  it is read, and none is written while the row eight slots on is unread. It gave a counterexample at cycle
+  262 that has not been analysed, so it is not yet known whether it is real or comes from the free read
+  data.
 
   | mutant | change | reasoning |
   |---|---|---|
   | 8 | staging bank 0 address bit 5 stuck at 1, so tile slots n and n + 8 share their even rows | a tile's slot is live from its row 0 write to its last staging read, and row 0 is written only while fewer than two tiles wait for the packer, so at most four consecutive slots are live (one written, two waiting, one read). At the ports up to 9 tiles are in flight in the `stalls` runs, so no port-level bound stands in for this one |
   | 99 | reset value of the packer's `issue_row` 1 in place of 0 | `issue_row` is read only while a tile starts or is packed, and every start loads it with 1 |
   | 107 | `active` and `pending_count` terms of the packer's `busy` stuck at 0 | a waiting or started tile keeps its entry in the mode selector's queue until its first build cycle and in the packer's burst queue from then on, and both hold `sts_idle` low |
-- The top's mutants (28 of 30, 16 of 20) were run on the W-path branch alone, before the input-stage and
-  reset revisions joined it.
+- Mutants, top: 28 of 30 and 16 of 20 (`signoff run signoff/ptc_top.toml --only mutants` on commit
+  `bf04e38`, the current RTL). Six survive, five of them inside slices, where only the top bench runs. None
+  has a better test yet, and the top bench already has the twelve runs that sign-off allows, so a new
+  stimulus must extend an existing run.
+
+  | mutant | change | reasoning |
+  |---|---|---|
+  | 3 | `u_slice3` mode selector: `count[2]` stuck at 1 in `head_valid` | from the RTL, not tried: `head_valid` stays high with an empty queue, so the packer may pass a waiting marker against the last record, which shows only when the slice gets two end-of-frame markers with no tile between them |
+  | 6 | `u_slice4` header cache: tag bit 3 of line slot 10 inverted | not analysed; it shows only if the top runs give slice 4 a header in line slot 10, which was not checked |
+  | 90 | `u_steer2`: `frame_q` stuck at 0 in the term that sets `busy_q` | not analysed |
+  | 97 | `u_slice5` header cache: `head_slot == 5` stuck at 0 in `head_slot_count` | not analysed; depends on line slot 5 of slice 5 being used, not checked |
+  | 108 | `u_slice0` header cache: `release_line` of line slot 7 stuck at 1, so the slot never holds a line | not analysed; depends on line slot 7 of slice 0 being used, not checked |
+  | 109 | `u_slice1` header cache: `frame` of line slot 23 stuck at 1 | not analysed; depends on line slot 23 of slice 1 being used, not checked |
