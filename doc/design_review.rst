@@ -502,49 +502,79 @@ Review of the RTL-time changes
        wait in the input buffer for hundreds of cycles after ``cmpK_ready`` took it, so a ring update in
        that window applied to a frame already started.
      - minor
-     - Not changed in the interface. The base pair now keeps loading the ring's core copy while its
-       frame waits for its first beat, so the sampling point is still the first beat's leaving the input
-       stage.
-     - no testbench run offers a frame's first beat while the pair is busy and then updates the bases
-     - open
+     - No RTL change. The base pair keeps loading the ring's core copy while its frame waits for its first
+       beat, so the sampling point is the first beat's leaving the input stage. The interface (Frames and
+       base addresses) now states that point, its earliest edge, and that an update loaded after the
+       port transfer but before it applies to the frame.
+     - top testbench ``+test=base_update``: frames 2 and 3 of every stream are one tile each, and the
+       responses of every port are withheld from the last beat of frame 1 on, so the first beat of frame
+       3 is taken at the port (two beats on streams 0 and 1, four on stream 2) and waits for the pair of
+       frame 1. A ring update comes in that wait, and every write of frame 3 must use its bases. The bad
+       case that expects the bases current at the port transfer fails on the first write of frame 3
+       (``make test-bench-bad``).
+     - covered by ``+test=base_update``
    * - A8
      - ``cmpK_ready`` follows a registered stream enable, so two transfers after a disable are still taken,
        where the interface says that disabling takes effect at once.
      - note
-     - The interface must give the cycle of the first refused transfer.
-     - top testbench ``+test=power_cycle`` with transfers forbidden from the third edge after the load
-     - open
+     - No RTL change. The interface (Compositor streams, Configuration crossing) gives the load edge, the
+       third ``clk_core`` edge after the ring's request, and the first refused transfer, the one at the
+       third ``clk_core`` edge after the load.
+     - top testbench ``+test=power_cycle``: stream 1 is disabled while it takes a beat a cycle and must take
+       exactly two beats at the two edges after the load, and the next frame is offered from the third
+       edge after the load of the codec disable, where a beat taken fails the run. A copy of the power
+       control with the stream state one edge late fails it (``make test-bench-bad``). In the stream 1
+       case the input stage also fills at the third edge, so only the codec case tells the two apart.
+     - covered by ``+test=power_cycle``
    * - A9
      - The grant leaves one idle W cycle between two writes of the same slice, which the interface's rule
        on idle W cycles leaves out. A monitor counted such cases in ``workload`` and ``mix``.
      - note
-     - The interface's AXI4 write port section must name the case.
-     - top testbench with a monitor of idle W cycles against the corrected rule
-     - open
+     - No RTL change. The interface (AXI4 write ports) names the case: two writes of one slice have at
+       least one idle W cycle between them with ``wready`` high, exactly one when the second was waiting.
+     - monitor of idle W cycles in every top testbench run. With ``wready`` held high, two writes of one
+       slice without an idle cycle between them fail the run, and the counts of each port are printed
+       (``workload``: 14 writes after one of the same slice, each after exactly one idle cycle). A merge
+       copy that may grant the owner again in its last beat's cycle fails ``workload``
+       (``make test-bench-bad``). Whether the other slice's write was waiting does not show at the pins,
+       so the rule without an idle cycle between the slices is counted, not checked.
+     - covered by the monitor (all top runs)
    * - A10
      - The latency limit is reached with no margin: five idle cycles before every tile's first beat put
        198 of 200 ``pal7`` tiles at exactly 20 cycles, and the testbench checks the gap case on one seed.
      - note
-     - Derive the worst case in the specification's Latency section and add the directed gap pattern to
-       the ``headers`` run.
-     - slice testbench ``+test=headers`` with the directed pattern
-     - open
+     - The directed pattern and four seeds of random gaps are in the ``headers`` run. The worst case is
+       not derived in the specification's Latency section, which states the measured figures.
+     - slice testbench ``+test=headers +seed=3``: five idle cycles before every tile of ``slice_pal7``
+       (198 of 200 tiles at 20 cycles), then ``slice_mix`` with random gaps on seeds 3 to 6 (worst 20 on
+       seeds 3, 4 and 6, 19 on seed 5). The same run on seeds 1 to 200, outside sign-off, gives 20 at
+       most.
+     - open: no margin and no derived worst case; the test exists and passes
    * - A11
      - A solid tile's row 0 reserves one output FIFO word but fills two slots. The count stays safe only
        because row 1's release of minus one wraps modulo 16.
      - note
-     - Reserve two slots for row 0, or correct the specification and assert that the count never falls
-       below the slots in use.
-     - slice testbench ``+test=mix`` and ``+test=frames`` with the assertion
-     - open
+     - No RTL change. The specification (Output FIFO) gives the counting rule: the count is the words
+       reserved by unmerged rows plus the slots in use, never below the slots in use, which never exceed
+       10, and it reaches 11 between the two merges of a solid tile's first rows.
+     - ``make test-slice-checks`` (part of ``make test``): ``tb/ptc_slice_checks.sv``, bound into the
+       slice, asserts both bounds in every cycle of the slice runs ``mix``, ``frames``, ``stalls`` with
+       seeds 1 to 3, ``reset`` with seed 1 and ``headers`` with seed 3 (10 slots in use and a count of 10
+       at most, in the ``stalls`` and ``reset`` runs). A packer copy that releases nothing for a row that
+       fills more than it reserved fails ``mix`` (``make test-bench-bad``). Sign-off's bench may not look
+       inside the design, so its bench, coverage and mutant runs do not include these assertions.
+     - covered by ``make test-slice-checks``
    * - A12
      - The order of the palette-store map write and the packer's read holds by one cycle and is written
        nowhere. A blocked write occurs only in the ``stalls`` runs.
      - note
-     - State the bound in the specification's Memories section and assert that a map write never waits
-       two cycles.
-     - slice testbench ``+test=stalls`` with the assertion
-     - open
+     - No RTL change. The specification (Memories) states the bound: the map of rows 4 to 7 may wait one
+       cycle, never two, and the packer reads the store at most once in four cycles.
+     - ``make test-slice-checks``: no map write waits two cycles, and the packer never reads a word whose
+       write still waits. Writes wait one cycle 147, 204 and 164 times in ``stalls`` with seeds 1 to 3 and
+       never in the other runs. A copy that also holds the write in the cycle after a packer read fails
+       ``stalls`` with seed 1 (``make test-bench-bad``).
+     - covered by ``make test-slice-checks``
 
 The same review found the index map and the ten-word output FIFO sound in function: the palette search
 with duplicates and escapes, the widths of every counter and field, the timing of the tile record, the

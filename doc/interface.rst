@@ -390,19 +390,30 @@ runs, while the core is in reset too, and so must ``cmpK_valid``. Their value is
 ``cmpK_valid`` is low. A free entry of the input stage loads the port in every cycle, and these
 flip-flops are on ``VDD``, so an unknown value there would leave always-on flip-flops unknown after reset.
 
-Disabling the codec or a stream takes effect at once, also in the middle of a tile. The beats of a tile
-already taken then wait in the input stage or in the slice until the stream is enabled again, and the
-codec does not report idle. The codec must therefore be disabled only after the last beat of a frame on every stream.
+A ring update that clears ``codec_enable`` or the stream's enable, or sets ``slice_reset``, stops the
+stream also in the middle of a tile. The transfers at the first and second ``clk_core`` edges after the
+core loads the update are still taken, because ``cmpK_ready`` is a register behind the registered stream
+state, and every transfer from the third edge on is refused. The load edge is given in Configuration
+crossing. The beats of a tile already taken then wait in the input stage or in the slice until the
+stream is enabled again, and the codec does not report idle. The codec must therefore be disabled only
+after the last beat of a frame on every stream.
 
 Frames and base addresses
 -------------------------
 
-Each stream keeps two base pairs (data base and header base), one for each value of the frame bit. When
-the first beat of a frame is taken, the stream copies the bases of its ring configuration, as loaded in
-the core at that moment, into the pair of the new frame bit. The pair is freed when that frame is done.
-If the pair still belongs to the frame two back, which is not yet done, the stream holds ``cmpK_ready``
-low until it is. At most two frames of a stream are therefore in flight, and every write of a frame uses
-the bases that were current when the frame began.
+Each stream keeps two base pairs (data base and header base), one for each value of the frame bit. The
+pair of a new frame copies the bases of the stream's ring configuration, as loaded in the core, in every
+cycle until the frame's first beat leaves the input stage (on stream 2 the leg buffer) for its slice,
+and holds them from that edge on. The pair is freed when that frame is done. If the pair still belongs
+to the frame two back, which is not yet done, the first beat waits in the input stage until it is, and
+``cmpK_ready`` falls once the stage is full. At most two frames of a stream are therefore in flight, and
+every write of a frame uses the bases that were loaded when its first beat left the input stage.
+
+That edge is the first one after the beat's transfer at the port (the second on stream 2) when the pair
+is free and the slice takes the beat, and it comes later while either waits. A ring update that the core
+loads after the transfer of a frame's first beat but before the beat leaves the input stage therefore
+applies to that frame. The pins do not show the edge. An update meant only for later frames is safe
+once a write of the current frame has appeared on port K.
 
 A frame of stream K is done when the markers of both slices have passed port K and every write of both
 slices issued before them has its response. The frame-done bit of stream K is then set in the status.
@@ -438,7 +449,10 @@ reaches an AW or W output through logic alone. ``wvalid`` and ``awvalid`` are re
 presented no later than its first W beat, in the same cycle or earlier, and never waits for ``wvalid``
 or ``wready``. Its W beats follow on consecutive cycles while ``wready`` is high, and W bursts are never
 interleaved. While ``awready`` and ``wready`` are high and the next write is waiting at the other slice,
-it follows the previous one on W without an idle cycle, also after a one-beat write. A slave that takes
+it follows the previous one on W without an idle cycle, also after a one-beat write. Two writes of the
+same slice are never back to back. The merge grants a slice's next burst only in the cycle after the last
+beat of its previous one, so with ``wready`` high at least one idle W cycle lies between them, and exactly
+one when the second was already waiting. A slave that takes
 an AW only after the first W beat of that write has appeared is served without a deadlock, but can see an
 idle W cycle after a one-beat write. Up to three AWs and three W beats wait at the port while ``awready``
 or ``wready`` is low. At most 63 writes of one ID are outstanding, and a slice's next write
@@ -549,8 +563,11 @@ The update registers reach the core through a four-phase request and acknowledge
    once the acknowledge is seen low.
 
 A transfer starts after every ``ring_update`` and after every reload request from the core. Without an
-open transfer the core copy changes within two ``clk_ring`` cycles after the edge that samples
-``ring_update``, and a transfer closes within 10 ``clk_ring`` cycles. A ``ring_update`` during an open
+open transfer the ring raises the request at the ``clk_ring`` edge after the one that samples
+``ring_update``, and the core loads at the third ``clk_core`` edge after that, or at the fourth when the
+request changes too close to a ``clk_core`` edge for the synchronizer to take it there. The core copy
+therefore changes within two ``clk_ring`` cycles after the sampling edge. A transfer closes within 10
+``clk_ring`` cycles. A ``ring_update`` during an open
 transfer is kept and sent by the next transfer, so the core always ends with the last update.
 
 The core loads only on a rising request, so a ring reset, which only lowers the request, loads nothing.
@@ -581,8 +598,9 @@ Concurrent requests
      - The packer read wins and the row waits one cycle in the row FIFO. At full rate the reads start an
        even number of cycles after a tile's last row, so this occurs only when the rows slip.
    * - a ring update during traffic
-     - New bases take effect at the next frame boundary of each stream. ``codec_enable``, the stream
-       enables, ``clamp_enable`` and ``slice_reset`` take effect when the core loads them.
+     - New bases take effect at the next frame boundary of each stream, as stated in Frames and base
+       addresses. ``clamp_enable`` and ``slice_reset`` take effect when the core loads them, and a
+       stream refuses beats from the third ``clk_core`` edge after the load of a disable.
    * - ``clamp_enable`` and ``slice_reset`` loaded together
      - The clamps and the slice reset act at the same edge, one cycle after the load.
    * - ``ring_capture`` with ``ring_shift``

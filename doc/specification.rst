@@ -154,8 +154,8 @@ every tile evicts a line and in frames of one tile (Header cache). Only a frame 
 can hold the next frame's bursts back.
 
 At an AXI4 port two slices share the W channel, and raw tiles from both fill it (8 beats in 8 cycles).
-Every 64 tiles of a stream add two one-beat header writes, and writes follow each other on W without an
-idle cycle (Edelweissa-PTC interface, AXI4 write ports). 64 raw tiles of a stream therefore take
+Every 64 tiles of a stream add two one-beat header writes, and while both slices have a write waiting,
+their writes take turns on W without an idle cycle (Edelweissa-PTC interface, AXI4 write ports). 64 raw tiles of a stream therefore take
 256 + 2 = 258 W cycles, one tile per 8.062 cycles for each slice. Workload tiles use about half of the W
 channel and keep the full rate.
 
@@ -205,7 +205,11 @@ channel and keep the full rate.
      - 8.000
      - 19
    * - slice, ``+test=headers``
-     - the tiles of ``+test=mix`` with random input gaps, every marker sent alone
+     - 200 palette tiles of 7 sectors, five idle cycles before every tile
+     -
+     - 20
+   * - slice, ``+test=headers``
+     - the tiles of ``+test=mix`` with random input gaps on four seeds, every marker sent alone
      -
      - 20
    * - top, ``+test=workload``
@@ -258,7 +262,10 @@ held high. The budget below is for P = 8, with L the cycle in which the tile's r
        later, 19 cycles.
 
 With gaps in the input and ``out_ready`` high, the rows of a tile can slip against the staging reads,
-and the testbench measures up to 20 cycles (``+test=headers``), exactly the limit.
+and the limit is met with no margin. Five idle cycles before every tile's first beat put 198 of the 200
+7-sector tiles of ``slice_pal7`` at exactly 20 cycles, and random gaps on the tiles of ``slice_mix`` reach
+20 cycles on most seeds. ``+test=headers`` runs the directed pattern and four seeds of random gaps. The
+worst case has not been derived.
 
 The staging reads of a tile start an even number of cycles after L. Ingress writes the next tile's rows
 from L + 1 on, one a cycle and alternating banks, so it writes bank 0 at odd offsets from L and bank 1
@@ -317,9 +324,19 @@ Output FIFO
 The output FIFO holds 10 words. Each tile starts on an even word, so a tile of S sectors takes 2
 ceil(S/2) word slots. The packer reserves a row's words when it issues the row's staging read, and a read
 waits while the FIFO cannot take them. Until a tile's mode is known, its row 0 reserves one word and its
-row 1 two, the most that they can close. A burst starts once its remaining words are sure to be written
-before their beats, and the mode selector gives, for each tile, the number of issued rows after which
-this holds.
+row 1 two. A burst starts once its remaining words are sure to be written before their beats, and the
+mode selector gives, for each tile, the number of issued rows after which this holds.
+
+The reservations are kept in a 4-bit count of committed words. It holds the words reserved by issued
+rows that have not been merged yet, plus the slots in use, which are the words written and the odd slots
+skipped, less two for every beat sent. When a row is merged, its reservation is replaced by the slots it
+fills. A read is issued only while the count plus the row's words stays at most 10. The count therefore
+never falls below the slots in use, and the slots in use never exceed 10.
+
+A solid tile is the one case in which a row fills more than it reserved. Its row 0 fills two slots, its
+word and the skipped odd slot, against one reserved, so its merge adds one to the count, and its row 1
+fills none and returns its two words a cycle later. Between the two merges the count can reach 11, which
+its four bits hold. ``make test-slice-checks`` asserts both bounds in every cycle of its slice runs.
 
 The depth comes from 7-sector palette tiles at one tile per 8 cycles. Such a tile takes 8 slots, and its
 burst can wait for the tile's last row while the next tile, 8 cycles behind, already reserves words for
@@ -389,7 +406,12 @@ are zero.
      - number of literals
 
 Packer reads of the palette store have priority over the search's writes, and a write waits in the search
-until the store is free.
+until the store is free. The map of rows 4 to 7 is written at L + 3 and read at L + 5 at the earliest, so
+a write may wait one cycle, never two. Two cycles would meet the read at L + 5, which wins, and the
+packer would take the slot's previous map. The packer reads the store at most once in four cycles, the
+first map word when it primes a tile and the second with the issue of row 3, so a write waits at most
+one cycle. ``make test-slice-checks`` asserts in every cycle of its slice runs that no map write waits two
+cycles and that the packer never reads a word whose write still waits.
 
 Header cache
 ~~~~~~~~~~~~

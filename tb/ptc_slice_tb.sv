@@ -12,6 +12,7 @@ module ptc_slice_tb;
   localparam int BUSY_GRACE = 1;
   localparam int RISE_GRACE = 2;
   localparam int SLOT_FRAMES = 32;
+  localparam int GAP_SEEDS = 4;
 
   // clock
   real period_ns = 0.943;
@@ -104,6 +105,8 @@ module ptc_slice_tb;
   bit offer_in_reset = 1'b0;
   bit input_gaps = 1'b0;
   int marker_gap = 0;
+  int tile_gap = 0;
+  int unsigned gap_seed = 1;
   int ready_mode = 0;
   bit check_latency = 1'b0;
 
@@ -117,6 +120,8 @@ module ptc_slice_tb;
   int in_position = 0;
   int gap_left = 0;
   bit marker_held = 1'b0;
+  bit tile_gap_held = 1'b0;
+  bit tile_first [0:MAX_LINES-1];
   int ready_left = 0;
   int ready_style = 0;
   int accepted_since_reset = 0;
@@ -129,6 +134,7 @@ module ptc_slice_tb;
   bit burst_open = 1'b0;
   int busy_cycles = 0;
   int worst_latency = 0;
+  int at_limit = 0;
   longint accept_cycles [$];
   longint burst_starts [$];
   logic next_valid = 1'b0;
@@ -202,6 +208,12 @@ module ptc_slice_tb;
     $readmemh({"tests/cases/", name, ".slice_in.hex"}, input_lines);
     $readmemh({"tests/cases/", name, ".slice_out.hex"}, output_lines);
     ends_with_marker = input_lines[input_total-1][533];
+    key = 0;
+    for (int i = 0; i < input_total; i++) begin
+      tile_first[i] = !input_lines[i][533] && key % 4 == 0;
+      if (!input_lines[i][533])
+        key++;
+    end
 
     tile_total = 0;
     header_total = 0;
@@ -302,6 +314,8 @@ module ptc_slice_tb;
       latency = int'(cycle - accept_cycles.pop_front());
       if (latency > worst_latency)
         worst_latency = latency;
+      if (latency == LATENCY_LIMIT)
+        at_limit++;
       if (check_latency && latency > LATENCY_LIMIT)
         fail($sformatf("tile %05x latency %0d cycles, limit %0d", out_index, latency, LATENCY_LIMIT));
       tiles_out++;
@@ -369,6 +383,7 @@ module ptc_slice_tb;
     in_position = 0;
     gap_left = 0;
     marker_held = 1'b0;
+    tile_gap_held = 1'b0;
     accepted_since_reset = 0;
     tile_beats_in = 0;
     markers_in = 0;
@@ -413,9 +428,14 @@ module ptc_slice_tb;
         gap_left = marker_gap - 1;
         marker_held = 1'b1;
         next_valid = 1'b0;
+      end else if (tile_gap > 0 && !tile_gap_held && tile_first[in_position]) begin
+        gap_left = tile_gap - 1;
+        tile_gap_held = 1'b1;
+        next_valid = 1'b0;
       end else begin
         present(in_position);
         marker_held = 1'b0;
+        tile_gap_held = 1'b0;
       end
     end else begin
       next_valid = 1'b0;
@@ -847,17 +867,39 @@ module ptc_slice_tb;
     marker_gap = 200;
     ready_mode = 0;
     worst_latency = 0;
+    at_limit = 0;
     start_case(name);
     feed_limit = input_total;
     wait_for_outputs(64 * input_total + 2000);
     drain();
-    $display("%s with input gaps: %0d tiles, worst latency %0d cycles, seed %0d", name, tiles_out, worst_latency, seed);
+    $display("%s with input gaps: %0d tiles, worst latency %0d cycles, %0d at the limit, seed %0d", name, tiles_out,
+             worst_latency, at_limit, gap_seed);
+  endtask
+
+  // Five idle cycles before every tile's first beat let the tile's rows slip against the staging reads
+  // by the most, which puts nearly every 7-sector tile at the limit.
+  task automatic run_tile_gaps(input string name);
+    check_latency = 1'b1;
+    input_gaps = 1'b0;
+    marker_gap = 0;
+    tile_gap = 5;
+    ready_mode = 0;
+    worst_latency = 0;
+    at_limit = 0;
+    start_case(name);
+    feed_limit = input_total;
+    wait_for_outputs(64 * input_total + 2000);
+    drain();
+    tile_gap = 0;
+    $display("%s with %0d idle cycles before every tile: %0d tiles, worst latency %0d cycles, %0d at the limit", name,
+             5, tiles_out, worst_latency, at_limit);
   endtask
 
   // evictions, then every line slot filled and partly filled again, then input gaps
   task automatic run_headers();
     real evicting;
     real single;
+    int worst;
     run_back_to_back("slice_evict", 1'b0, 1'b0);
     evicting = mean_between(WARMUP_TILES, first_frame_tiles - 1);
     single = mean_between(first_frame_tiles, burst_starts.size() - 1);
@@ -866,7 +908,17 @@ module ptc_slice_tb;
     if (evicting > real'(TILE_CYCLES))
       fail($sformatf("tile interval %0.3f cycles while every tile evicts, limit %0d", evicting, TILE_CYCLES));
     run_back_to_back("slice_lines", 1'b0, 1'b1);
-    run_gaps("slice_mix");
+    run_tile_gaps("slice_pal7");
+    worst = worst_latency;
+    for (int n = 0; n < GAP_SEEDS; n++) begin
+      gap_seed = seed + n;
+      random_state = 32'h9e37_79b9 ^ (gap_seed * 32'h0001_0003);
+      run_gaps("slice_mix");
+      if (worst_latency > worst)
+        worst = worst_latency;
+    end
+    $display("input gaps: worst latency %0d cycles over the directed pattern and seeds %0d to %0d, limit %0d", worst, seed,
+             seed + GAP_SEEDS - 1, LATENCY_LIMIT);
   endtask
 
   task automatic run_stalls();

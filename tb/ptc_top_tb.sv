@@ -15,6 +15,8 @@ module ptc_top_tb;
   localparam logic [197:0] RING_DEFAULTS = {2'b11, 196'd0};
   localparam int ENTRY_EDGES = 2;
   localparam int EXIT_EDGES = 3;
+  localparam int LOAD_EDGES = 3;
+  localparam int REFUSE_EDGES = 3;
   localparam int PIXELS_PER_CYCLE = 8;
   localparam int MAX_ERRORS = 20;
   localparam int NEVER = 32'h3fff_ffff;
@@ -152,6 +154,7 @@ module ptc_top_tb;
   int seed = 1;
   int aw_stall = 0;
   bit aw_after_w = 1'b0;
+  bit bases_at_port = 1'b0;
   int w_stall = 0;
   int b_delay_min = 4;
   int b_delay_max = 4;
@@ -247,6 +250,15 @@ module ptc_top_tb;
   int out_time [SLICES][MAX_BURSTS];
   int tiles_out [SLICES];
   int port_time [STREAMS][MAX_BURSTS];
+
+  // idle W cycles between writes
+  int w_ended [STREAMS];
+  int w_end_cycle [STREAMS];
+  int w_end_slice [STREAMS];
+  int same_slice_writes [STREAMS];
+  int same_slice_one_idle [STREAMS];
+  int other_slice_writes [STREAMS];
+  int other_slice_no_idle [STREAMS];
 
   // ring configuration and status
   bit config_enable [STREAMS];
@@ -503,6 +515,7 @@ module ptc_top_tb;
     responses[k] = 0;
     w_starts[k] = 0;
     aw_accepts[k] = 0;
+    w_ended[k] = 0;
     for (int p = 0; p < 2; p++) begin
       tile_next[2 * k + p] = 0;
       header_next[2 * k + p] = 0;
@@ -583,6 +596,27 @@ module ptc_top_tb;
     error_found($sformatf("port %0d: AW handshake with no AW presented", k));
   endtask
 
+  // The merge grants a slice's next burst only in the cycle after the last beat of its previous one,
+  // so with wready high two writes of one slice always have an idle W cycle between them. Between the
+  // two slices no idle cycle is needed, which the counts show but the pins cannot prove, because
+  // whether the other slice's burst was waiting is not visible there.
+  task automatic count_idle_cycles(input int k, input int slice, input int idle);
+    if (slice == w_end_slice[k]) begin
+      same_slice_writes[k] = same_slice_writes[k] + 1;
+      if (idle == 1) begin
+        same_slice_one_idle[k] = same_slice_one_idle[k] + 1;
+      end
+      if (idle == 0 && w_stall == 0) begin
+        error_found($sformatf("port %0d: two writes of slice %0d with no idle W cycle between them", k, slice));
+      end
+    end else begin
+      other_slice_writes[k] = other_slice_writes[k] + 1;
+      if (idle == 0) begin
+        other_slice_no_idle[k] = other_slice_no_idle[k] + 1;
+      end
+    end
+  endtask
+
   task automatic take_data(input int k);
     int slot;
     int slice;
@@ -602,6 +636,9 @@ module ptc_top_tb;
       return;
     end
     slice = aw_slice[k][slot];
+    if (aw_beats[k][slot] == 0 && w_ended[k] > 0) begin
+      count_idle_cycles(k, slice, cycle - w_end_cycle[k] - 1);
+    end
     if (wlast[k] != (aw_beats[k][slot] == aw_len[k][slot])) begin
       error_found($sformatf("port %0d slice %0d: WLAST %0d on beat %0d of a burst of %0d", k, slice, wlast[k],
                             aw_beats[k][slot], aw_len[k][slot] + 1));
@@ -621,6 +658,11 @@ module ptc_top_tb;
       end
     end
     aw_beats[k][slot] = aw_beats[k][slot] + 1;
+    if (aw_beats[k][slot] > aw_len[k][slot]) begin
+      w_ended[k] = w_ended[k] + 1;
+      w_end_cycle[k] = cycle;
+      w_end_slice[k] = slice;
+    end
     if (w_beats[k] == 0) begin
       w_first[k] = cycle;
     end
@@ -815,8 +857,29 @@ module ptc_top_tb;
     end
   endtask
 
+  // an update of the word that the last shift left in sr
+  task automatic ring_access_update();
+    @(negedge clk_ring);
+    ring_update = 1'b1;
+    @(posedge clk_ring);
+    update_cycle = cycle;
+    @(negedge clk_ring);
+    ring_update = 1'b0;
+  endtask
+
   task automatic settle();
     repeat (24) @(posedge clk_ring);
+  endtask
+
+  // Without an open transfer the ring raises its request at the clk_ring edge after the one that
+  // sampled ring_update, and the core loads at the third clk_core edge after that. Called right after
+  // ring_access with an update, this returns between edge load + edges and the next one. A clk_core
+  // edge at the same time as the request edge samples the old request, so the count starts 1 ps later.
+  task automatic wait_after_load(input int edges);
+    @(posedge clk_ring);
+    #(0.001);
+    repeat (LOAD_EDGES + edges) @(posedge clk_core);
+    @(negedge clk_core);
   endtask
 
   task automatic load_bases(input bit second);
@@ -961,6 +1024,62 @@ module ptc_top_tb;
             exp_mem[write] = {8'h0, 40'(cfg_mem[2 * k + 1]) * 40'd256 + 40'(line) * 40'd64, 16'h0300, header_strobe, header_data};
             slice_writes[2 * k + tile % 2] = slice_writes[2 * k + tile % 2] + 1;
           end
+        end
+      end
+    end
+  endtask
+
+  // bases of the ring updates that frames 2 and 3 of base_update must use
+  function automatic logic [31:0] late_base(input int frame, input int field);
+    return cfg2_mem[field] ^ (frame == 2 ? 32'h0040_0000 : 32'h0080_0000);
+  endfunction
+
+  // With +bases_at_port frame 3 is expected at the bases current when the port took its first beat,
+  // which is not the rule, so that run must fail.
+  function automatic logic [31:0] expected_base(input int frame, input int field);
+    return late_base(bases_at_port ? 2 : frame, field);
+  endfunction
+
+  // Frames 2 and 3 of every stream are the single tile of frame 0 of stream 2, whose writes are a tile
+  // burst and a header line of one byte. Their expected writes are those of that tile with the late
+  // bases in place of the ones of frame 0 of stream 2.
+  task automatic add_single_tile_frames();
+    int parity;
+    int first;
+    int length;
+    int header;
+    logic [639:0] entry;
+    logic [39:0] shift;
+    if (!cmp_mem[2 * MAX_BEATS + 3][533]) begin
+      error_found($sformatf("%s: frame 0 of stream 2 is not a single tile", case_name));
+      return;
+    end
+    parity = int'(cmp_mem[2 * MAX_BEATS][512]);
+    first = 0;
+    while (first < slice_writes[4 + parity] && exp_mem[(4 + parity) * MAX_WRITES + first][585]) begin
+      first = first + 1;
+    end
+    header = 0;
+    while (header < slice_writes[4 + parity] && !exp_mem[(4 + parity) * MAX_WRITES + header][585]) begin
+      header = header + 1;
+    end
+    length = int'(exp_mem[(4 + parity) * MAX_WRITES + first][583:576]) + 1;
+    for (int k = 0; k < STREAMS; k++) begin
+      for (int frame = 2; frame < 4; frame++) begin
+        for (int b = 0; b < 4; b++) begin
+          cmp_mem[k * MAX_BEATS + stream_beats[k]] = cmp_mem[2 * MAX_BEATS + b];
+          stream_beats[k] = stream_beats[k] + 1;
+        end
+        for (int w = 0; w <= length; w++) begin
+          entry = exp_mem[(4 + parity) * MAX_WRITES + (w < length ? first + w : header)];
+          if (w < length) begin
+            shift = 40'(expected_base(frame, 2 * k)) * 40'd256 - 40'(cfg_mem[4]) * 40'd256;
+          end else begin
+            shift = 40'(expected_base(frame, 2 * k + 1)) * 40'd256 - 40'(cfg_mem[5]) * 40'd256;
+          end
+          entry[631:592] = entry[631:592] + shift;
+          exp_mem[(2 * k + parity) * MAX_WRITES + slice_writes[2 * k + parity]] = entry;
+          slice_writes[2 * k + parity] = slice_writes[2 * k + parity] + 1;
         end
       end
     end
@@ -1269,14 +1388,23 @@ module ptc_top_tb;
     end
   endtask
 
-  // The second update comes inside frame 1 with other bases, which no write of frame 1 may use.
+  // The second update comes inside frame 1 with other bases, which no write of frame 1 may use and
+  // frame 2 must use.
+  //
+  // Frame 3 then meets its pair still held by frame 1: the responses of each port are withheld from
+  // the last beat of frame 1 on, so its first beat is taken at the port and waits in the input stage.
+  // The third update comes in that wait. The pair is loaded when the first beat leaves the input stage,
+  // so frame 3 must use the bases of the third update, not those current when the port took the beat.
   task automatic run_base_update();
+    bit withheld [STREAMS];
+    int waited;
+    bit waiting;
     update_mid_frame(0, 1'b1);
     hold_mid_frame(1);
     for (int k = 0; k < STREAMS; k++) begin
       wait_beats(k, hold_at[k]);
-      config_data_base[k] = cfg2_mem[2 * k] ^ 32'h0040_0000;
-      config_header_base[k] = cfg2_mem[2 * k + 1] ^ 32'h0040_0000;
+      config_data_base[k] = late_base(2, 2 * k);
+      config_header_base[k] = late_base(2, 2 * k + 1);
     end
     ring_access(1'b1, 1'b1);
     for (int k = 0; k < STREAMS; k++) begin
@@ -1287,6 +1415,42 @@ module ptc_top_tb;
     settle();
     for (int k = 0; k < STREAMS; k++) begin
       hold_at[k] = -1;
+      withheld[k] = 1'b0;
+    end
+
+    // frame 3's first beat taken and waiting
+    waited = 0;
+    waiting = 1'b0;
+    while (!waiting && waited < 20000) begin
+      @(negedge clk_core);
+      waited = waited + 1;
+      waiting = 1'b1;
+      for (int k = 0; k < STREAMS; k++) begin
+        if (!withheld[k] && beat_next[k] >= frame_end[k][1]) begin
+          b_withheld[k][0] = 1'b1;
+          b_withheld[k][1] = 1'b1;
+          withheld[k] = 1'b1;
+        end
+        if (beat_next[k] <= frame_end[k][2]) begin
+          waiting = 1'b0;
+        end
+      end
+    end
+    repeat (200) @(posedge clk_core);
+    for (int k = 0; k < STREAMS; k++) begin
+      $display("stream %0d: %0d beats of frame 3 taken, %0d writes outstanding while frame 1 waits for its responses", k,
+               beat_next[k] - frame_end[k][2], outstanding[2 * k] + outstanding[2 * k + 1]);
+      if (beat_next[k] <= frame_end[k][2] || outstanding[2 * k] + outstanding[2 * k + 1] == 0) begin
+        error_found($sformatf("stream %0d: frame 3 does not wait for the pair of frame 1", k));
+      end
+      config_data_base[k] = late_base(3, 2 * k);
+      config_header_base[k] = late_base(3, 2 * k + 1);
+    end
+    ring_access(1'b1, 1'b1);
+    settle();
+    for (int k = 0; k < STREAMS; k++) begin
+      b_withheld[k][0] = 1'b0;
+      b_withheld[k][1] = 1'b0;
     end
     finish_run(1'b0);
   endtask
@@ -1497,6 +1661,7 @@ module ptc_top_tb;
   task automatic run_power_cycle();
     int polls;
     int line_start;
+    int before_load;
 
     // Stream 0 first stops after the first tile of its second header line, which leaves slice 0
     // with an open line and, with tiles in order, slice 1 with none. The codec is not idle then.
@@ -1509,6 +1674,34 @@ module ptc_top_tb;
       error_found("frame 0 of stream 0 has no second header line");
     end
     hold_at[0] = 4 * line_start + 4;
+
+    // Stream 1 is disabled while it takes a beat in every cycle. The two transfers after the load are
+    // still taken, and none from the third edge on, until it is enabled again. Its tiles then continue.
+    config_enable[1] = 1'b0;
+    ring_access(1'b0, 1'b0);
+    hold_at[1] = frame_end[1][0];
+    wait_beats(1, 4 * 24);
+    ring_access_update();
+    wait_after_load(0);
+    before_load = beat_next[1];
+    @(posedge clk_core);
+    @(posedge clk_core);
+    @(negedge clk_core);
+    stream_blocked[1] = 1'b1;
+    $display("stream 1 disabled at beat %0d: %0d transfers at the two edges after the load", beat_next[1],
+             beat_next[1] - before_load);
+    if (beat_next[1] - before_load != REFUSE_EDGES - 1) begin
+      error_found($sformatf("stream 1 took %0d beats at the two edges after the load of its disable, expected %0d",
+                            beat_next[1] - before_load, REFUSE_EDGES - 1));
+    end
+    repeat (100) @(posedge clk_core);
+    if (!cmp_valid[1]) begin
+      error_found("stream 1 offers no beat while disabled, so the refusal is not tested");
+    end
+    config_enable[1] = 1'b1;
+    unblock_at_update = 1'b1;
+    ring_access(1'b0, 1'b1);
+    settle();
     for (int k = 0; k < STREAMS; k++) begin
       wait_beats(k, hold_at[k]);
     end
@@ -1524,10 +1717,23 @@ module ptc_top_tb;
     end
     repeat (100) @(posedge clk_core);
 
+    // The next frame is offered from the third edge after the load of the codec disable, the first
+    // one at which a stream refuses a beat.
     config_codec = 1'b0;
     ring_access(1'b1, 1'b1);
-    settle();
+    wait_after_load(REFUSE_EDGES - 2);
+    for (int k = 0; k < STREAMS; k++) begin
+      hold_at[k] = -1;
+    end
+    @(posedge clk_core);
+    @(negedge clk_core);
     accept_forbidden = 1'b1;
+    settle();
+    for (int k = 0; k < STREAMS; k++) begin
+      if (!cmp_valid[k] || beat_next[k] != frame_end[k][0]) begin
+        error_found($sformatf("stream %0d: beat %0d, no beat of frame 1 offered to the disabled codec", k, beat_next[k]));
+      end
+    end
     polls = 0;
     ring_access(1'b1, 1'b0);
     while (!status_idle() && polls < 20) begin
@@ -1546,9 +1752,6 @@ module ptc_top_tb;
     ring_access(1'b1, 1'b1);
     settle();
 
-    for (int k = 0; k < STREAMS; k++) begin
-      hold_at[k] = -1;
-    end
     rail_off = 1'b1;
     repeat (400) @(posedge clk_core);
     rail_off = 1'b0;
@@ -1579,6 +1782,10 @@ module ptc_top_tb;
       expected_error[k] = 1'b0;
       hold_at[k] = -1;
       stream_blocked[k] = 1'b0;
+      same_slice_writes[k] = 0;
+      same_slice_one_idle[k] = 0;
+      other_slice_writes[k] = 0;
+      other_slice_no_idle[k] = 0;
       b_withheld[k][0] = 1'b0;
       b_withheld[k][1] = 1'b0;
       beat_next[k] = 0;
@@ -1596,6 +1803,7 @@ module ptc_top_tb;
     void'($value$plusargs("seed=%d", seed));
     // the slave takes an AW only once the first W beat of that write has appeared, as AXI4 allows
     aw_after_w = $test$plusargs("aw_after_w");
+    bases_at_port = $test$plusargs("bases_at_port");
     for (int i = 0; i < 8; i++) begin
       random_state[i] = random_state[i] ^ (seed * 32'h0001_0001 + 1);
     end
@@ -1629,6 +1837,9 @@ module ptc_top_tb;
     end else begin
       read_case();
     end
+    if (test_name == "base_update") begin
+      add_single_tile_frames();
+    end
     study_case();
     $display("test %s, case %s, seed %0d, %0d pixels per cycle", test_name, case_name, seed, PIXELS_PER_CYCLE);
 
@@ -1638,6 +1849,9 @@ module ptc_top_tb;
     end else if (test_name == "ring_reset" || test_name == "power_cycle") begin
       for (int k = 0; k < STREAMS; k++) begin
         hold_at[k] = frame_end[k][0];
+      end
+      if (test_name == "power_cycle") begin
+        hold_at[1] = 4 * 4;
       end
     end
 
@@ -1678,6 +1892,8 @@ module ptc_top_tb;
     for (int k = 0; k < STREAMS; k++) begin
       $display("port %0d: %0d bursts, %0d responses, %0d tiles, %0d cycles without a beat inside a burst", k,
                bursts_done[k], responses[k], tiles_written[k], w_gaps[k]);
+      $display("port %0d: %0d writes after one of the same slice, %0d of them after exactly one idle W cycle; %0d after the other slice, %0d of them with no idle cycle",
+               k, same_slice_writes[k], same_slice_one_idle[k], other_slice_writes[k], other_slice_no_idle[k]);
     end
     if (errors == 0) begin
       $display("BENCH PASS");

@@ -1,0 +1,1 @@
+s/stream_active\[k\] <= rst_n \& codec_enable \& stream_enable\[k\] \& ~slice_reset;/stream_active[k] <= rst_n \& codec_enable \& stream_enable[k] \& ~slice_reset | stream_active[k] \& slice_enable[2 * k];/

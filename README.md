@@ -66,7 +66,8 @@ parasitics. Figures that rest on the SRAMs' typical-only models are estimates.
 | command | what it does |
 |---|---|
 | `bash .ci/run` | what CI runs on every landing, and the project's test command |
-| `make test` | reference model self-test, bump split check on a bad input, four-state power-cycle and reset-unknown simulations |
+| `make test` | reference model self-test, bump split check on a bad input, four-state power-cycle and reset-unknown simulations, slice runs with internal assertions |
+| `make test-bench-bad` | broken RTL copies and a wrong expectation that the bench checks of design review findings A7 to A12 must reject |
 | `make slice-views` | the slice from its RTL to GDS and its hand-off views (LEF, Liberty a corner a session, netlist, SPEF, SDC) in `build/ptc_slice/views` |
 | `make top-views` | the top from its RTL to GDS and its hand-off views in `build/ptc_top/views`, on the slice's views |
 | `make views` | the hand-off views of both levels: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF a corner, SDC a mode, and the top's UPF and bump map (listed in the integration notes) |
@@ -140,8 +141,9 @@ stands in `signoff/pending` with its figure.
   next frame in column order after 20 or more lines of 8 written words still exceeds the latency limit on
   `c10-work` (49 cycles after 32 lines, `+test=frame_column`). In the design the condition of C10
   stands in the specification (Header cache).
-- Findings A3 (in part), A4, A6 to A12 of the review of the RTL-time changes are open, each with its
-  covering run in the design review. Findings R12 to R15 are fixed in the RTL and pass their testbench
+- Findings A3 (in part), A4, A6 and A10 of the review of the RTL-time changes are open, each with its
+  covering run in the design review. A7 to A9 are covered by top testbench runs, and A11 and A12 by
+  assertions bound inside the slice (`make test-slice-checks`), which sign-off's bench runs do not include. Findings R12 to R15 are fixed in the RTL and pass their testbench
   runs, and their timing runs wait for a routed top.
 - Weak checks found while the revision was made: the top bench checks AW before W at the transfer, not
   when `wvalid` rises, so a first beat shown early but taken after its AW would pass; the reset runs see

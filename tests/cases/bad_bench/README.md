@@ -1,0 +1,12 @@
+# Bench checks on broken designs
+
+`make test-bench-bad` runs `scripts/run_bench_bad.sh`, which makes a copy of one RTL file with each sed script here,
+builds the testbench on it, and passes only if the run fails with the message of the check named below.
+
+| case | change | run | check that must fail |
+|---|---|---|---|
+| `bases_at_port` | none, the bench expects frame 3 at the bases current when the port took its first beat | top `+test=base_update +bases_at_port` | AW address of frame 3's first write |
+| `late_disable` | `pwrctl_late_disable.sed`: `stream_active` falls one edge later after a disable | top `+test=power_cycle` | a beat taken from the third edge after the load of the codec disable |
+| `regrant` | `merge_regrant.sed`: the W merge may grant a slice again in the cycle of its last beat | top `+test=workload` | two writes of one slice with no idle W cycle between them |
+| `solid_release` | `pack_release.sed`: a row that fills more slots than it reserved releases nothing in place of minus one | slice `+test=mix` with `tb/ptc_slice_checks.sv` | output FIFO count against the slots in use |
+| `store_grant` | `store_grant.sed`: a map write is also held in the cycle after a packer read of the palette store | slice `+test=stalls +seed=1` with `tb/ptc_slice_checks.sv` | a map write that waits two cycles |
