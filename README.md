@@ -144,7 +144,13 @@ stands in `signoff/pending` with its figure.
 - Findings A3 (in part), A4, A6 and A10 of the review of the RTL-time changes are open, each with its
   covering run in the design review. A7 to A9 are covered by top testbench runs, and A11 and A12 by
   assertions bound inside the slice (`make test-slice-checks`), which sign-off's bench runs do not include. Findings R12 to R15 are fixed in the RTL and pass their testbench
-  runs, and their timing runs wait for a routed top.
+  runs, and their timing runs wait for a routed top. Limits of those checks: in A8's mid-frame case the
+  input stage fills at the edge where the disable takes effect, so only the codec-disable part of the
+  run tells a late disable apart; A8's edge is checked in simulation, where the synchronizer takes no
+  extra edge; A9's monitor checks the idle cycle between two writes of one slice, but the case of two
+  slices with the next write waiting can't be seen at the pins and is only counted; the A7 bad case is a
+  wrong expectation, not a broken RTL copy; `make test-bench-bad` is not part of CI (about 3 minutes to
+  build).
 - Weak checks found while the revision was made: the top bench checks AW before W at the transfer, not
   when `wvalid` rises, so a first beat shown early but taken after its AW would pass; the reset runs see
   only the top's ports, so a one-cycle skew between reset copies behind steering-to-slice valid or
