@@ -13,6 +13,7 @@ module ptc_slice_tb;
   localparam int RISE_GRACE = 2;
   localparam int SLOT_FRAMES = 32;
   localparam int GAP_SEEDS = 4;
+  localparam int MAX_TILE_GAP = 7;
 
   // clock
   real period_ns = 0.943;
@@ -190,6 +191,16 @@ module ptc_slice_tb;
   endtask
 
   // case loading
+  function automatic void find_tile_starts();
+    int beats;
+    beats = 0;
+    for (int i = 0; i < input_total; i++) begin
+      tile_first[i] = !input_lines[i][533] && beats % 4 == 0;
+      if (!input_lines[i][533])
+        beats++;
+    end
+  endfunction
+
   task automatic load_case(input string name);
     int last_tile_end [int];
     int first_tile_beat [int];
@@ -208,12 +219,7 @@ module ptc_slice_tb;
     $readmemh({"tests/cases/", name, ".slice_in.hex"}, input_lines);
     $readmemh({"tests/cases/", name, ".slice_out.hex"}, output_lines);
     ends_with_marker = input_lines[input_total-1][533];
-    key = 0;
-    for (int i = 0; i < input_total; i++) begin
-      tile_first[i] = !input_lines[i][533] && key % 4 == 0;
-      if (!input_lines[i][533])
-        key++;
-    end
+    find_tile_starts();
 
     tile_total = 0;
     header_total = 0;
@@ -876,13 +882,14 @@ module ptc_slice_tb;
              worst_latency, at_limit, gap_seed);
   endtask
 
-  // Five idle cycles before every tile's first beat let the tile's rows slip against the staging reads
-  // by the most, which puts nearly every 7-sector tile at the limit.
-  task automatic run_tile_gaps(input string name);
+  // With beats on consecutive cycles, five idle cycles before a tile put its row 0 at the head of the row FIFO two
+  // cycles after the row 7 of the tile before. Its write to bank 0 then holds that tile's first staging read for a
+  // cycle, which puts a tile whose row 7 completes words of its last two beats at exactly 20 cycles.
+  task automatic run_tile_gaps(input string name, input int gap);
     check_latency = 1'b1;
     input_gaps = 1'b0;
     marker_gap = 0;
-    tile_gap = 5;
+    tile_gap = gap;
     ready_mode = 0;
     worst_latency = 0;
     at_limit = 0;
@@ -892,7 +899,28 @@ module ptc_slice_tb;
     drain();
     tile_gap = 0;
     $display("%s with %0d idle cycles before every tile: %0d tiles, worst latency %0d cycles, %0d at the limit", name,
-             5, tiles_out, worst_latency, at_limit);
+             gap, tiles_out, worst_latency, at_limit);
+  endtask
+
+  // A marker sent right after a tile's last beat rides on that beat's entry and takes no place in the row FIFO,
+  // so three idle cycles after it put the next frame's row 0 at the head two cycles after the tile's row 7.
+  task automatic run_marker_gaps();
+    check_latency = 1'b1;
+    input_gaps = 1'b0;
+    marker_gap = 0;
+    ready_mode = 0;
+    worst_latency = 0;
+    at_limit = 0;
+    start_case("slice_mix");
+    build_slot_frames();
+    find_tile_starts();
+    tile_gap = 3;
+    feed_limit = input_total;
+    wait_for_outputs(64 * input_total + 2000);
+    drain();
+    tile_gap = 0;
+    $display("frames of one tile with 3 idle cycles after every marker: %0d tiles, worst latency %0d cycles, %0d at the limit",
+             tiles_out, worst_latency, at_limit);
   endtask
 
   // evictions, then every line slot filled and partly filled again, then input gaps
@@ -908,8 +936,19 @@ module ptc_slice_tb;
     if (evicting > real'(TILE_CYCLES))
       fail($sformatf("tile interval %0.3f cycles while every tile evicts, limit %0d", evicting, TILE_CYCLES));
     run_back_to_back("slice_lines", 1'b0, 1'b1);
-    run_tile_gaps("slice_pal7");
+    run_tile_gaps("slice_pal7", 5);
     worst = worst_latency;
+
+    // every tile kind of slice_mix behind each gap from 0 to 7 cycles
+    for (int gap = 0; gap <= MAX_TILE_GAP; gap++) begin
+      run_tile_gaps("slice_mix", gap);
+      if (worst_latency > worst)
+        worst = worst_latency;
+    end
+    run_marker_gaps();
+    if (worst_latency > worst)
+      worst = worst_latency;
+
     for (int n = 0; n < GAP_SEEDS; n++) begin
       gap_seed = seed + n;
       random_state = 32'h9e37_79b9 ^ (gap_seed * 32'h0001_0003);
@@ -917,7 +956,7 @@ module ptc_slice_tb;
       if (worst_latency > worst)
         worst = worst_latency;
     end
-    $display("input gaps: worst latency %0d cycles over the directed pattern and seeds %0d to %0d, limit %0d", worst, seed,
+    $display("input gaps: worst latency %0d cycles over the directed patterns and seeds %0d to %0d, limit %0d", worst, seed,
              seed + GAP_SEEDS - 1, LATENCY_LIMIT);
   endtask
 
