@@ -15,16 +15,23 @@ memories="tb/models/fakeram7_64x256.sv tb/models/fakeram7_256x32.sv tb/models/IC
 cells="$kit/asap7sc7p5t_AO_RVT_TT_201020.v $kit/asap7sc7p5t_INVBUF_RVT_TT_201020.v $kit/asap7sc7p5t_SIMPLE_RVT_TT_201020.v"
 
 # name, level, sed script (none for the RTL as it is), plusargs, message the run must print
-names=(bases_at_port late_disable regrant solid_release store_grant)
-levels=(top top top slice slice)
-scripts=(none pwrctl_late_disable merge_regrant pack_release store_grant)
-edited=(none rtl/top/ptc_pwrctl.sv rtl/top/ptc_axi_wr.sv rtl/slice/ptc_pack.sv rtl/slice/ptc_slice.sv)
-arguments=("+test=base_update +bases_at_port" "+test=power_cycle" "+test=workload" "+test=mix" "+test=stalls +seed=1")
+names=(bases_at_port late_disable regrant solid_release store_grant start_hold start_steps row7_wait read_room)
+levels=(top top top slice slice slice_ports slice slice slice)
+scripts=(none pwrctl_late_disable merge_regrant pack_release store_grant pack_start_hold pack_start_hold stage_row7_wait
+         pack_read_room)
+edited=(none rtl/top/ptc_pwrctl.sv rtl/top/ptc_axi_wr.sv rtl/slice/ptc_pack.sv rtl/slice/ptc_slice.sv rtl/slice/ptc_pack.sv
+        rtl/slice/ptc_pack.sv rtl/slice/ptc_stage.sv rtl/slice/ptc_pack.sv)
+arguments=("+test=base_update +bases_at_port" "+test=power_cycle" "+test=workload" "+test=mix" "+test=stalls +seed=1"
+           "+test=headers +seed=3" "+test=headers +seed=3" "+test=mix" "+test=pal7")
 messages=("slice [0-5]: write to [0-9a-f]*, expected tile write"
           "accepted beat [0-9]* while the codec is off"
           "two writes of slice [0-9] with no idle W cycle"
           "output FIFO count"
-          "palette store map write of half [01] waits 2 cycles")
+          "palette store map write of half [01] waits 2 cycles"
+          "tile [0-9a-f]* latency [0-9]* cycles, limit 20"
+          "first staging read [0-9]* cycles after the tile's row 7"
+          "row 7 leaves the row FIFO [0-9]* cycles after the tile's last beat"
+          "a staging read waits while out_ready has been high since reset")
 
 passed=0
 failed=0
@@ -33,10 +40,15 @@ for i in "${!names[@]}"; do
     files=$top_files
     top=ptc_top_tb
     extra="$cells tb/ptc_top_tb.sv"
-    if [ "${levels[$i]}" = slice ]; then
+    if [ "${levels[$i]}" != top ]; then
         files=$slice_files
         top=ptc_slice_tb
         extra="tb/ptc_slice_tb.sv tb/ptc_slice_checks.sv"
+    fi
+
+    # the bench alone, as sign-off runs it, so that the internal checks do not stop the run first
+    if [ "${levels[$i]}" = slice_ports ]; then
+        extra="tb/ptc_slice_tb.sv"
     fi
     mkdir -p "$out/$name"
     if [ "${scripts[$i]}" != none ]; then
