@@ -543,13 +543,24 @@ Review of the RTL-time changes
      - The latency limit is reached with no margin: five idle cycles before every tile's first beat put
        198 of 200 ``pal7`` tiles at exactly 20 cycles, and the testbench checks the gap case on one seed.
      - note
-     - The directed pattern and four seeds of random gaps are in the ``headers`` run. The worst case is
-       not derived in the specification's Latency section, which states the measured figures.
-     - slice testbench ``+test=headers +seed=3``: five idle cycles before every tile of ``slice_pal7``
-       (198 of 200 tiles at 20 cycles), then ``slice_mix`` with random gaps on seeds 3 to 6 (worst 20 on
-       seeds 3, 4 and 6, 19 on seed 5). The same run on seeds 1 to 200, outside sign-off, gives 20 at
-       most.
-     - open: no margin and no derived worst case; the test exists and passes
+     - No RTL change. The specification (Latency) now derives the worst case from the RTL, step by step:
+       at most 5 cycles to the tile's row 7, 3 to its first staging read when the next tile's row 0
+       reaches the row FIFO's head two cycles after row 7, 7 for the other reads, 4 to the last beat when
+       row 7 completes words of the tile's last two beats, and 1 for the output register. That is 20
+       cycles, so the limit is met with no margin, and no input exceeds it with ``out_ready`` high except
+       the frame end of C10.
+     - slice testbench ``+test=headers +seed=3``, in sign-off's bench runs and in
+       ``make test-slice-checks``: five idle cycles before every tile of ``slice_pal7`` (198 of 200 tiles
+       at 20 cycles), ``slice_mix`` once for each gap of 0 to 7 idle cycles before every tile (47 tiles
+       at 20 with five, 19 at most with any other gap), 1,024 frames of one tile with three idle cycles
+       after every marker (133 tiles at 20), and random gaps on seeds 3 to 6 (20 at most). A tile above
+       20 cycles fails the run. ``make test-slice-checks`` asserts the bounds of the first three steps
+       inside the slice while ``out_ready`` has been high since reset (7,128 tiles in ``headers``, 366 in
+       ``mix``, 1,390 in ``frames``, 300 in ``reset``). In ``make test-bench-bad`` a packer copy that
+       holds a start for one more cycle after an even-row write fails the bench at 27 cycles and the
+       start bound at 10, a stage copy whose row 7 also waits for a read of the other bank fails the row 7 bound, and
+       a packer copy that keeps two more words free fails the read bound.
+     - derived and covered: worst case 20 cycles, equal to the limit
    * - A11
      - A solid tile's row 0 reserves one output FIFO word but fills two slots. The count stays safe only
        because row 1's release of minus one wraps modulo 16.

@@ -209,6 +209,14 @@ channel and keep the full rate.
      -
      - 20
    * - slice, ``+test=headers``
+     - the tiles of ``+test=mix`` with 0 to 7 idle cycles before every tile, one pass for each gap
+     -
+     - 20 with five idle cycles, 19 otherwise
+   * - slice, ``+test=headers``
+     - 1,024 frames of one tile from ``+test=mix``, three idle cycles after every marker
+     -
+     - 20
+   * - slice, ``+test=headers``
      - the tiles of ``+test=mix`` with random input gaps on four seeds, every marker sent alone
      -
      - 20
@@ -230,48 +238,103 @@ Latency
 
 The specification's latency limit is 20 cycles, counted from the cycle in which a tile's last beat is
 accepted at ``in_*`` to the cycle in which its last beat is transferred at ``out_*``, with ``out_ready``
-held high. The budget below is for P = 8, with L the cycle in which the tile's row 7 leaves the row FIFO.
+held high. The derivation below is for P = 8. A is the cycle in which the tile's last beat is accepted,
+L the cycle in which its row 7 leaves the row FIFO, and S the cycle of its first staging read.
 
 .. list-table::
    :header-rows: 1
-   :widths: 45 10 45
+   :widths: 26 12 62
 
-   * - interval
+   * - step
      - cycles
      - derivation
-   * - last beat accepted to L
-     - 5
-     - A beat is accepted only while a FIFO entry is free, so at most 4 rows are queued, and one of them
-       leaves in the accepting cycle. Three rows, then row 6, then row 7 leave in the next 5 cycles.
-   * - L to the first staging read
-     - 2
-     - The packer reads the index map of rows 0 to 3 at L + 1 and starts the staging reads at L + 2.
-       The search pipeline delivers the tile's counts at L + 3, and the mode is decided then, while
-       row 0 is being built.
-   * - first staging read to the last beat handed on
-     - 10
-     - Eight staging reads, one a cycle. Each row is built in the cycle its read data arrives and merged
-       into the output FIFO in the next, and the burst starts when its fourth beat can follow back to
-       back. The packer hands the last beat to the output register.
+   * - A to L
+     - at most 5
+     - A beat is accepted only while a FIFO entry is free, so at most two entries (rows 2 to 5) wait
+       ahead of the last one. From A on, the tile's rows leave one a cycle without waiting for a staging
+       bank (below).
+   * - L to S
+     - 2, at most 3
+     - The packer reads the index map of rows 0 to 3 at L + 1 and starts at L + 2. A start is held in any
+       cycle in which an even row is written to staging, so the start slips to L + 3 when the next tile's
+       row 0 reaches the head of the FIFO exactly at L + 2.
+   * - S to the read of row 7
+     - 7
+     - Eight staging reads, one a cycle. While ``out_ready`` is high neither the start nor a read waits
+       for room in the output FIFO (Output FIFO).
+   * - read of row 7 to the last beat handed on
+     - 3, at most 4
+     - Row 7 is built in the next cycle and merged into the output FIFO in the one after, and the last
+       beat goes to the output register in the cycle after the merge. A burst runs on consecutive cycles,
+       so when row 7 completes words of both of the tile's last two beats, the next-to-last beat leaves
+       in the cycle after the merge and the last beat a cycle later. A third word of row 7 is written a
+       cycle after the merge and always lies in the last beat, so it adds nothing more.
    * - output register
      - 1
      - The beat is transferred at ``out_*`` in the next cycle.
    * - total
-     - 18
-     - For a raw tile. A palette tile whose last row closes three words writes the third one a cycle
-       later, 19 cycles.
+     - 18, at most 20
+     -
 
-With gaps in the input and ``out_ready`` high, the rows of a tile can slip against the staging reads,
-and the limit is met with no margin. Five idle cycles before every tile's first beat put 198 of the 200
-7-sector tiles of ``slice_pal7`` at exactly 20 cycles, and random gaps on the tiles of ``slice_mix`` reach
-20 cycles on most seeds. ``+test=headers`` runs the directed pattern and four seeds of random gaps. The
-worst case has not been derived.
+Row 7 completes a word of the next-to-last beat when rows 0 to 6 complete fewer words than the beats
+before the last one hold: at most 5 words of a 7-sector tile, at most 3 of a 5- or 6-sector tile and at
+most 1 of a 3- or 4-sector tile. Raw tiles and palette tiles of one beat never do. A solid tile's burst
+follows its row 0, and the tile takes 13 cycles at most.
 
-The staging reads of a tile start an even number of cycles after L. Ingress writes the next tile's rows
-from L + 1 on, one a cycle and alternating banks, so it writes bank 0 at odd offsets from L and bank 1
-at even offsets. The packer reads row m in cycle L + 2 + m, from bank m mod 2, which is the other bank.
-Were the reads to start at an odd offset, every read would meet a write on the same bank, the read would
-win, the row would wait, and a run of raw tiles would take 9 cycles a tile.
+The worst case of 20 cycles needs the three slow steps together:
+
+#. Four rows wait in the FIFO at A. This is the case whenever the tile's four beats are accepted on
+   consecutive cycles.
+#. Row 7 completes words of the tile's last two beats, as in most 7-sector palette tiles.
+#. The next tile's row 0 reaches the head of the FIFO at L + 2. With the tile's beats on consecutive
+   cycles, this is the case when the next tile's first beat is accepted exactly 6 cycles after the
+   tile's last beat. Between them there are either five idle cycles, or a marker that rides on the tile's
+   last entry followed by three idle cycles (the full FIFO holds the marker back for one cycle). A marker
+   with an entry of its own keeps the next tile's row 0 back until the tile has started, so it never
+   causes the slip.
+
+The limit is therefore met with no margin. No other input gives more while ``out_ready`` is high, for
+these reasons:
+
+* A to L. The rows still queued at A and the two rows of the last beat leave on consecutive cycles. A
+  packer read of the tile before meets the head row's bank only if reads and row writes are in phase. A
+  start is held while an even row is written, so reads begin in opposite phase to the rows behind them,
+  a row that waits once puts the two in opposite phase, and the eight reads of a tile follow each other
+  without a gap. With four rows queued, row 2 at the head at A follows row 1, which left at A - 1, or it
+  waited at A - 1 itself, so it does not wait at A either.
+* L to S. The even-row write holds a start for one cycle only, because the next head row is odd. Apart
+  from that, a start waits only for the cycle after the previous tile's read of row 7. Where the previous
+  tile's reads overlap L, they run in opposite phase to this tile's row 7, so they began an even number
+  of cycles before L. A read of row 7 after L + 1 therefore means that they began at most 4 cycles before
+  L, so that tile started 4 or more cycles after its own row 7, which in turn needs the same of the tile
+  before it. From an idle slice no tile does, so no start comes later than L + 3. The packer's queue of
+  bursts never fills while ``out_ready`` is high, since a tile leaves it with its last beat and tiles start
+  at least 8 cycles apart.
+* Read of row 7 to the last beat. A burst starts once its words are sure to arrive before their beats
+  (Output FIFO). The previous tile's last beat is handed on at most 11 cycles after that tile's start,
+  so only a solid tile, whose burst may start 3 cycles after its own start, can wait for it.
+
+With ``out_ready`` low the limit does not apply. The one input that exceeds it with ``out_ready`` high is
+a frame end with many valid lines in the header cache, which holds the next frame's bursts back (Header
+cache).
+
+``+test=headers`` runs the worst case in three forms. Five idle cycles before every tile of
+``slice_pal7`` put 198 of its 200 tiles at exactly 20 cycles. Of the other two, one has rows 0 to 6 that
+complete 6 words, and the last has no tile behind it. The tiles of ``slice_mix`` run once for each gap
+from 0 to 7 idle cycles before every tile. With five idle cycles 47 tiles reach 20 cycles, which are the
+tiles of the second condition with a tile right behind them, and every other gap gives 19 at most. The
+1,024 frames of one tile of ``+test=frames``, with three idle cycles after every marker, put 133 tiles at
+20 cycles. Random gaps on four seeds give 20 at most. ``make test-slice-checks`` also asserts the bounds
+of the first three steps inside the slice, in every cycle of its slice runs in which ``out_ready`` has
+been high since reset: row 7 at most 5 cycles after the last beat, the first staging read at most 3
+cycles after row 7, and no gap between the reads.
+
+At full rate the next tile's rows are written from L + 1 on, one a cycle and alternating banks, so
+ingress writes bank 0 at odd offsets from L and bank 1 at even offsets. The packer reads row m in cycle
+L + 2 + m, from bank m mod 2, which is the other bank. Were the reads to start at an odd offset while
+rows keep this phase, every read would meet a write on the same bank, the read would win, the row would
+wait, and a run of raw tiles would take 9 cycles a tile. The hold of a start during an even-row write
+keeps the reads in opposite phase to the writes whatever the gaps in the input.
 
 The row FIFO holds exactly 6 rows. A deeper FIFO would let more rows queue ahead of a tile's last beat
 and add a cycle of latency for each further row.

@@ -46,7 +46,7 @@ parasitics. Figures that rest on the SRAMs' typical-only models are estimates.
 | core clock, top | 0.943 ns | setup -517 ps at SS (6,055 of 24,376 endpoints), hold -36 ps at FF; missed | top-route-4, sign-off (earlier RTL) |
 | core clock, revised top | 0.943 ns | with ideal clocks at placement, worst setup -16.5 ps; after the tree's repair -38.9 ps, hold +0.4 ps at FF; at global route setup -295 ps, hold -22 ps at FF; missed | top-exp-16 |
 | tile rate (`tile_interval_ratio`) | at most 1.0 at both levels | 1.0 at both levels: 8.000 cycles a tile at P = 8 | slice-route-7, sign-off; top bench, workload run |
-| latency, last row in to last beat out | at most 20 cycles | 18 on the workload, 19 worst (palette tiles) | slice bench, all runs |
+| latency, last row in to last beat out | at most 20 cycles | 18 on the workload, 20 worst, which is the derived worst case (specification, Latency) | slice bench, all runs; worst case in `+test=headers` |
 | raw tiles at the AXI4 ports | stated | 8.062 cycles a tile a slice, no gap inside a burst with `wready` high | top bench, raw run, on the revised RTL |
 | slice size | planned 56,000 cells, sign-off allows 1.5 times | 50,173 synthesized (44,638 counted by sign-off's size check), 58,794 placed | slice-route-7, sign-off |
 | top size | planned 34,000 cells, sign-off allows 1.5 times | 40,275 synthesized on the revised RTL, 63,257 after the tree | `make top-synth`; top-exp-16 |
@@ -141,16 +141,21 @@ stands in `signoff/pending` with its figure.
   next frame in column order after 20 or more lines of 8 written words still exceeds the latency limit on
   `c10-work` (49 cycles after 32 lines, `+test=frame_column`). In the design the condition of C10
   stands in the specification (Header cache).
-- Findings A3 (in part), A4, A6 and A10 of the review of the RTL-time changes are open, each with its
-  covering run in the design review. A7 to A9 are covered by top testbench runs, and A11 and A12 by
-  assertions bound inside the slice (`make test-slice-checks`), which sign-off's bench runs do not include. Findings R12 to R15 are fixed in the RTL and pass their testbench
+- Findings A3 (in part), A4 and A6 of the review of the RTL-time changes are open, each with its
+  covering run in the design review. For A10 the specification (Latency) derives the slice's worst-case
+  latency from the RTL at 20 cycles, equal to the limit, so the limit holds with no margin, and
+  `+test=headers` reaches it. The bounds of the steps that lead to it are asserted inside the slice only
+  by `make test-slice-checks`, in runs with `out_ready` high since reset, and rest otherwise on the
+  reasoning in the specification. Sign-off's bench sees only the ports and checks the 20 cycles. A7 to A9
+  are covered by top testbench runs, and A11 and A12 by assertions bound inside the slice (`make test-slice-checks`), which sign-off's bench runs do not include. Findings R12 to R15 are fixed in the RTL and pass their testbench
   runs, and their timing runs wait for a routed top. Limits of those checks: in A8's mid-frame case the
   input stage fills at the edge where the disable takes effect, so only the codec-disable part of the
   run tells a late disable apart; A8's edge is checked in simulation, where the synchronizer takes no
   extra edge; A9's monitor checks the idle cycle between two writes of one slice, but the case of two
   slices with the next write waiting can't be seen at the pins and is only counted; the A7 bad case is a
-  wrong expectation, not a broken RTL copy; `make test-bench-bad` is not part of CI (about 3 minutes to
-  build).
+  wrong expectation, not a broken RTL copy; `make test-bench-bad` is not part of CI, since its nine cases
+  took 6 min 19 s on two cores of a shared machine (10.6 minutes of CPU, nearly all of it in the nine
+  Verilator builds).
 - Weak checks found while the revision was made: the top bench checks AW before W at the transfer, not
   when `wvalid` rises, so a first beat shown early but taken after its AW would pass; the reset runs see
   only the top's ports, so a one-cycle skew between reset copies behind steering-to-slice valid or
