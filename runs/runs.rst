@@ -359,3 +359,33 @@ standard-cell area without the SRAMs. The record of each run is in the file name
      - not run
      - 63,257 cells
      - top_exp_16.rst
+   * - top-route-5
+     - ptc_top
+     - detailed route of top-exp-16's global route, stopped after pass 1
+     - not read
+     - not read
+     - not read
+     - 174 (1 in the report)
+     - 109,028 after pass 0, 69,776 after pass 1
+     - 63,257 cells
+     - top_route_5.rst
+   * - top-exp-18
+     - ptc_top
+     - global route, from top-exp-16's stitched database (hold cells HB1xp67 and HB2xp67 only; not kept)
+     - -249.1
+     - -35.5
+     - -20.7
+     - 173 (the stage's gate stops)
+     - not run
+     - 64,443 cells
+     - top_route_5.rst
+   * - top-exp-19
+     - ptc_top
+     - clock tree, from top-exp-16's stitched database (input-stage entries balanced 25 ps ahead; not kept)
+     - -142.6
+     - -18.1
+     - -62.1
+     - not run
+     - not run
+     - 64,770 cells
+     - top_route_5.rst
