@@ -958,7 +958,14 @@ module ptc_top_tb;
   // bits, so the addresses carry above bit 27 and many header slots are used. Frame 2 has solid
   // tiles, whose pairs alternate between two lines of one slot, so every tile evicts the line of
   // the tile before it and each header write carries one byte.
+  //
+  // Stream 1 sends only even tiles in frame 2, so slice 3 gets the end-of-frame markers of frames 1
+  // and 2 with no tile between them. The lines put the headers of frame 0 into slot 23 of slice 1
+  // and two full lines into slots 28 and 29 of slice 5, and those of frame 2 into slot 7 of slice 0
+  // and slot 10 of slice 4, slots that the case files leave unused on those slices.
   task automatic make_raw_case();
+    int first_line [STREAMS] = '{23, 14, 28};
+    int evict_slot [STREAMS] = '{7, 10, 10};
     int line;
     int beat;
     int write;
@@ -980,9 +987,11 @@ module ptc_top_tb;
       for (int frame = 0; frame < 3; frame++) begin
         for (int i = 0; i < (frame < 2 ? 128 : 64); i++) begin
           if (frame < 2) begin
-            tile = 20'(64 * (frame == 0 ? 27 - 4 * k : 16382 - 4 * k) + i);
+            tile = 20'(64 * (frame == 0 ? first_line[k] : 16382 - 4 * k) + i);
+          end else if (k == 1) begin
+            tile = 20'(64 * (evict_slot[k] + 32 * (i % 2)) + 2 * (i / 2));
           end else begin
-            tile = 20'(64 * (9 + k + 32 * (i / 2 % 2)) + 2 * (i / 4) + i % 2);
+            tile = 20'(64 * (evict_slot[k] + 32 * (i / 2 % 2)) + 2 * (i / 4) + i % 2);
           end
           noise = random_next(7);
           for (int j = 0; j < 64; j++) begin
