@@ -961,10 +961,12 @@ module ptc_top_tb;
   //
   // Stream 1 sends only even tiles in frame 2, so slice 3 gets the end-of-frame markers of frames 1
   // and 2 with no tile between them. The lines put the headers of frame 0 into slot 23 of slice 1
-  // and two full lines into slots 28 and 29 of slice 5, and those of frame 2 into slot 7 of slice 0
-  // and slot 10 of slice 4, slots that the case files leave unused on those slices.
+  // and two full lines into slots 28 and 29 of slice 5, those of frame 1 into slot 27 of slice 0,
+  // and those of frame 2 into slot 7 of slice 0 and slot 10 of slice 4, slots that the case files
+  // leave unused on those slices.
   task automatic make_raw_case();
     int first_line [STREAMS] = '{23, 14, 28};
+    int second_line [STREAMS] = '{16379, 16378, 16374};
     int evict_slot [STREAMS] = '{7, 10, 10};
     int line;
     int beat;
@@ -987,7 +989,7 @@ module ptc_top_tb;
       for (int frame = 0; frame < 3; frame++) begin
         for (int i = 0; i < (frame < 2 ? 128 : 64); i++) begin
           if (frame < 2) begin
-            tile = 20'(64 * (frame == 0 ? first_line[k] : 16382 - 4 * k) + i);
+            tile = 20'(64 * (frame == 0 ? first_line[k] : second_line[k]) + i);
           end else if (k == 1) begin
             tile = 20'(64 * (evict_slot[k] + 32 * (i % 2)) + 2 * (i / 2));
           end else begin
