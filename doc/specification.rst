@@ -381,8 +381,12 @@ holds four macros, 24 in all.
 
 Every tile, whatever its mode, is read back from staging, because raw rows and all literals (new colours
 and escapes) come from there. Staging keeps a tile's rows until the packer has read them. Packer reads
-have priority over staging writes, and a row whose bank is busy waits one cycle in the row FIFO. The FIFOs
-and pipeline stages hold only a few tiles at once, so 16 slots leave room.
+have priority over staging writes, and a row whose bank is busy waits one cycle in the row FIFO. Row 0 of a
+tile leaves the row FIFO only while fewer than two tiles wait for the packer, so every staging read is of one
+of the three slots behind the slot being written, and 16 slots leave room. A slot is never written while the
+slot eight away still holds rows to be read. ``make prove-staging`` proves the rule of three slots on the
+staging and packer logic with every other input free, and ``make prove-staging-bad`` shows that a rule of
+two slots fails.
 
 The palette store holds no palette. The palette is carried in the literals, so the store keeps only the
 index map. Row r of a tile takes bits 56(r mod 4) + 55 to 56(r mod 4) of its word, and bits 255 to 224

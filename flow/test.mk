@@ -1,4 +1,4 @@
-.PHONY: test test-model test-power-cycle test-bumps-bad test-slice-checks test-bench-bad
+.PHONY: test test-model test-power-cycle test-bumps-bad test-slice-checks test-bench-bad prove-staging prove-staging-bad
 
 # the project's own tests; sign-off checks are run by signoff itself
 test: test-model test-bumps-bad test-power-cycle test-reset-x test-slice-checks
@@ -21,3 +21,11 @@ test-slice-checks:
 # broken RTL copies and a wrong expectation, each of which a bench check must reject
 test-bench-bad:
 	scripts/run_bench_bad.sh
+
+# every staging read is of one of the three slots behind the write slot (outside CI, about 20 minutes)
+prove-staging:
+	scripts/prove_staging.sh proof
+
+# the same rule with two slots must fail
+prove-staging-bad:
+	scripts/prove_staging.sh bad
