@@ -58,7 +58,7 @@ parasitics. Figures that rest on the SRAMs' typical-only models are estimates.
 | bump split, VDDC to VDD | three to one by count | 32 to 10, VSS 42 | `make top-ir` |
 | static IR at workload power | top 1.9%, slice 0.5% | slice 0.385% (VSS), 0.367% (VDD); top VDD 0.59%, VDDC 1.20%, VSS 1.14% (own estimate) | slice-route-7, sign-off; `make top-ir` on top-route-4 |
 | slice power | stated | 43.5 mW at TT on the workload | slice-route-7, sign-off |
-| mutants | 85% of 30, 70% of 20 in control | slice 29 of 30, 18 of 20; top 28 of 30, 16 of 20 | `signoff run signoff/ptc_slice.toml --only mutants` and `signoff run signoff/ptc_top.toml --only mutants`, both on commit `bf04e38` |
+| mutants | 85% of 30, 70% of 20 in control | slice 29 of 30, 18 of 20; top 30 of 30, 20 of 20 | `signoff run signoff/ptc_slice.toml --only mutants -j 1` on commit `6bbd29d`; `signoff run signoff/ptc_top.toml --only mutants -j 2` on commit `5706bdf` |
 | coverage | 90% of lines and branches | slice 99.7% and 99.7%, top 100% and 100% | slice-route-7, sign-off; top: `--only bench,coverage` on the revised RTL |
 
 ## Use
@@ -68,6 +68,7 @@ parasitics. Figures that rest on the SRAMs' typical-only models are estimates.
 | `bash .ci/run` | what CI runs on every landing, and the project's test command |
 | `make test` | reference model self-test, bump split check on a bad input, four-state power-cycle and reset-unknown simulations, slice runs with internal assertions |
 | `make test-bench-bad` | broken RTL copies and a wrong expectation that the bench checks of design review findings A7 to A12 must reject |
+| `make prove-staging`, `make prove-staging-bad` | proof (SymbiYosys, ABC `pdr`) that every staging read is of one of the three tile slots behind the write slot, and the same rule with two slots, which must fail |
 | `make slice-views` | the slice from its RTL to GDS and its hand-off views (LEF, Liberty a corner a session, netlist, SPEF, SDC) in `build/ptc_slice/views` |
 | `make top-views` | the top from its RTL to GDS and its hand-off views in `build/ptc_top/views`, on the slice's views |
 | `make views` | the hand-off views of both levels: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF a corner, SDC a mode, and the top's UPF and bump map (listed in the integration notes) |
@@ -87,7 +88,8 @@ elsewhere) so that runs repeat exactly.
 
 Tools needed: the `signoff` command installed on this machine (the project's sign-off; only
 SIGNOFF PASS is signed off), Yosys with `read_slang`, OpenROAD with OpenSTA, Verilator, Icarus
-Verilog, KLayout, Python 3 and the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME`.
+Verilog, KLayout, Python 3 and the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME`. The staging
+proof also needs SymbiYosys (`sby`) with ABC.
 
 ## Repository
 
@@ -173,32 +175,57 @@ stands in `signoff/pending` with its figure.
   layout`, section ir) says that each instance of a hardened block draws its own run's power unless
   `macro_mw` names another figure, so its top ir check counts the slices; no top sign-off run on the
   signed-off slice has shown that figure yet.
-- Mutants, slice: 29 of 30 and 18 of 20 (`signoff run signoff/ptc_slice.toml --only mutants` on commit
-  `bf04e38`). Three survive. Each is reasoned below to change no output, which is not a proof, and no
-  better test has been added for any of them. The testbench may not look inside the slice, so no bench
-  check backs the reasoning. A sequential equivalence proof of mutants 99 and 107 (Yosys miter of the slice
-  with the SRAMs cut out and the clock gates taken as enables, ABC `&scorr` and `pdr` from a start of zeros)
-  stayed undecided after 30 minutes each. For mutant 8 a staging invariant was tried with ABC `pdr` on the
-  slice with the SRAM read data left free: no row is read before it is written, none is overwritten before
-  it is read, and none is written while the row eight slots on is unread. It gave a counterexample at cycle
-  262 that has not been analysed, so it is not yet known whether it is real or comes from the free read
-  data.
+- Mutants, slice: 29 of 30 and 18 of 20 (`signoff run signoff/ptc_slice.toml --only mutants -j 1` on commit
+  `6bbd29d`, 457 s, the same figures and survivors as on `bf04e38`). Three survive. By the reasoning below
+  none of them can change an output of the slice, and for mutant 8 the rule that the reasoning rests on is
+  now proven. The testbench may not look inside the slice, so no bench check backs the reasoning for
+  mutants 99 and 107. A sequential equivalence proof of both (Yosys miter of the slice with the SRAMs cut
+  out and the clock gates taken as enables, ABC `&scorr` and `pdr` from a start of zeros) stayed undecided after
+  30 minutes each. A bounded miter of the staging and packer pair against a copy with mutant 99 (ABC `bmc3`,
+  start of zeros) reached only 13 cycles after reset in 15 minutes, which is before the first tile can
+  start, so it shows nothing.
+
+  The staging invariant that gave a counterexample at cycle 262 was run on the whole slice with the SRAM
+  read data free, and neither its model nor the trace was kept, so the trace could not be replayed. The
+  question it was meant to answer is settled by a new proof instead: `make prove-staging` (ABC `pdr`, PASS
+  in 19 minutes, on files that differ from commit `6bbd29d` only in three comments) proves that every
+  staging read is of one of the three tile slots behind the slot being written, on `ptc_stage` and
+  `ptc_pack` with every other input free (the search's records, the palette store data, the output and
+  header ports, the enable, the header clear and the reset after its first two cycles), the output FIFO and
+  burst queue counts cut free and the clock gates modelled as latches on a free-running clock.
+  `make prove-staging-bad` asks for two slots and gets a counterexample at step 55, so a read three slots behind
+  is reachable. Since the write slot advances by one a tile and only a reset moves it back, slots n and
+  n + 8 are never live together, and no reachable state shows the mutant. That last step is reasoning on top of
+  the proof, not part of it. The cycle-262 trace therefore most likely came from the earlier model (its free
+  read data or the form of its invariant), which can no longer be checked. A direct proof of the mutant,
+  with a bank model that records for each address with bit 5 forced high whether its last write had bit 5
+  set and requires every read to find its own write, was run outside the make targets and not kept. It
+  stayed undecided after 60 minutes of ABC `pdr`. With slots n and n + 1 merged the same model gave a
+  counterexample at step 27.
 
   | mutant | change | reasoning |
   |---|---|---|
-  | 8 | staging bank 0 address bit 5 stuck at 1, so tile slots n and n + 8 share their even rows | a tile's slot is live from its row 0 write to its last staging read, and row 0 is written only while fewer than two tiles wait for the packer, so at most four consecutive slots are live (one written, two waiting, one read). At the ports up to 9 tiles are in flight in the `stalls` runs, so no port-level bound stands in for this one |
+  | 8 | staging bank 0 address bit 5 stuck at 1, so tile slots n and n + 8 share their even rows | writes go to the write slot and, by `make prove-staging`, every read is of one of the three slots behind it, so no write meets an unread row of the slot eight away and every read returns the row of its own slot. At the ports up to 9 tiles are in flight in the `stalls` runs, so no port-level bound stands in for this one |
   | 99 | reset value of the packer's `issue_row` 1 in place of 0 | `issue_row` is read only while a tile starts or is packed, and every start loads it with 1 |
   | 107 | `active` and `pending_count` terms of the packer's `busy` stuck at 0 | a waiting or started tile keeps its entry in the mode selector's queue until its first build cycle and in the packer's burst queue from then on, and both hold `sts_idle` low |
-- Mutants, top: 28 of 30 and 16 of 20 (`signoff run signoff/ptc_top.toml --only mutants` on commit
-  `bf04e38`, the current RTL). Six survive, five of them inside slices, where only the top bench runs. None
-  has a better test yet, and the top bench already has the twelve runs that sign-off allows, so a new
-  stimulus must extend an existing run.
+- Mutants, top: 30 of 30 and 20 of 20 (`signoff run signoff/ptc_top.toml --only mutants -j 2` on commit
+  `5706bdf`, 780 s). The six survivors of the run on `bf04e38` are all caught now. Mutant 90 fails
+  `+test=base_update` since frames 2 and 3 were added to that run (design review A7 to A12). The other five
+  fail `+test=raw`, whose generated case was changed for them, because the top bench already has the twelve
+  runs that sign-off allows. A first run on commit `65c07e2` caught the five but left mutant 13 (the clock
+  inverted at the clock gate of line slot 27 of `u_slice0`) surviving, because the new lines of frame 0 had
+  taken that slot out of use. Frame 1 of stream 0 now uses it. Before that second run every one of the 50
+  drawn mutants was run by hand on sign-off's own mutant netlist with the new bench (`+signoff_mutant=N`),
+  and each failed a run. The unmutated bench passes its twelve runs in 11.0 s of simulation
+  (`signoff run signoff/ptc_top.toml --only bench -j 2` on `5706bdf`), with the raw figures unchanged (8.016
+  cycles a tile at the inputs, 8.062 at the AXI4 ports). Mutant 3 is caught only by the idle status at the
+  end of the run, because no tile follows the two markers in slice 3.
 
-  | mutant | change | reasoning |
+  | mutant | change | what catches it |
   |---|---|---|
-  | 3 | `u_slice3` mode selector: `count[2]` stuck at 1 in `head_valid` | from the RTL, not tried: `head_valid` stays high with an empty queue, so the packer may pass a waiting marker against the last record, which shows only when the slice gets two end-of-frame markers with no tile between them |
-  | 6 | `u_slice4` header cache: tag bit 3 of line slot 10 inverted | not analysed; it shows only if the top runs give slice 4 a header in line slot 10, which was not checked |
-  | 90 | `u_steer2`: `frame_q` stuck at 0 in the term that sets `busy_q` | not analysed |
-  | 97 | `u_slice5` header cache: `head_slot == 5` stuck at 0 in `head_slot_count` | not analysed; depends on line slot 5 of slice 5 being used, not checked |
-  | 108 | `u_slice0` header cache: `release_line` of line slot 7 stuck at 1, so the slot never holds a line | not analysed; depends on line slot 7 of slice 0 being used, not checked |
-  | 109 | `u_slice1` header cache: `frame` of line slot 23 stuck at 1 | not analysed; depends on line slot 23 of slice 1 being used, not checked |
+  | 3 | `u_slice3` mode selector: `count[2]` stuck at 1 in `head_valid` | stream 1 sends only even tiles in frame 2 of `+test=raw`, so slice 3 gets the markers of frames 1 and 2 with no tile between them, and the status reads not idle after the run |
+  | 6 | `u_slice4` header cache: tag bit 3 of line slot 10 inverted | frame 2 of `+test=raw` puts slice 4's evicting headers into slot 10, and every write-back goes 256 lines away from its line |
+  | 90 | `u_steer2`: `frame_q` stuck at 0 in the term that sets `busy_q[1]`, so base pair 1 is never busy | `+test=base_update`: frame 3 no longer waits for the pair of frame 1, and its writes leave at addresses the run does not expect |
+  | 97 | `u_slice5` header cache: the compare of `head_slot` with slot 28 stuck at 0 in `head_slot_count` (the earlier table read the cast `5'(s)` as slot 5) | frame 0 of `+test=raw` fills lines 28 and 29 on slice 5. The count of slot 28 stays at one, so line 28 is written back after line 29, at the end of the frame |
+  | 108 | `u_slice0` header cache: `release_line` of line slot 7 stuck at 1, so the slot never holds a line | frame 2 of `+test=raw` puts slice 0's headers into slot 7, none of its header writes is made, and the run times out |
+  | 109 | `u_slice1` header cache: `frame` of line slot 23 stuck at 1 | frame 0 of `+test=raw` fills line 23 on slice 1 with frame bit 0, so every header meets a frame conflict and is written back at once as a line of frame 1 |
