@@ -71,8 +71,41 @@ After pass 1 the markers stand on M2 to M4 (the router's table, count by layer):
      - 
 
 A pass removed about a third of the markers, against three quarters in top-route-4, so the route would not
-have ended within the session and was stopped. It was started again with a marker report after every pass,
-for the map below.
+have ended within the session and was stopped. It was started again with a marker report after every pass
+(``-drc_report_iter_step 1``, the same passes at the same thread count gave the same counts) and stopped
+again after pass 1, once the map below was read.
+
+Marker map
+----------
+
+The router's report after pass 1 lists 41,152 markers (it writes at most 10,000 of a kind, so end-of-line
+keep-out and shorts are cut off). Half of them lie within 50 um of the west edge, and most of those in a
+corner 15 um wide and 30 um tall:
+
+.. list-table::
+   :header-rows: 1
+
+   * - area (um)
+     - markers
+   * - x = 0 to 50
+     - 20,667
+   * - of those, x = 5 to 20 and y = 145 to 175
+     - 13,868
+   * - rest of the spine's south edge (y = 140 to 160, W lanes and clamp banks), each 50 um column
+     - 400 to 3,500
+   * - upper half of the west spine (y = 180 to 228, x = 0 to 368)
+     - 1,593
+
+The nets named in the corner are ``cmp1_data`` (3,179), the input stage's outputs ``steer_data`` (3,062),
+unnamed repair and hold-cell nets (18,514), the supplies, port 0's first W lane and the entries' gated
+clocks. Stream 1's pins stand at y = 138 to 168 um, at the bottom of the west edge, and its input stage is
+placed in the same rows (1,165 of its cells at y = 150 to 170 um), beside port 0's first W lane at the
+spine's south edge. Streams 0 and 2, whose pins and stages stand higher, have few markers. The convergence
+is therefore limited by one corner, where stream 1's input stage, its hold cells and port 0's W lane 0 are
+packed into the bins filled to 0.8 to 0.94 (below). Candidates for the next placement, in this order: a
+region for each input stage that reaches 60 um from the edge at about half fill, port 0's W lanes started
+east of the input stages, and fewer hold cells on the compositor inputs (a clock branch that takes the
+entries early).
 
 Placement density
 -----------------
@@ -124,5 +157,6 @@ above. With the 25 ps lead, 189 groups moved (13 in top-exp-16), the buffers abo
 added gates, and the gated registers spread to 111 ps. A lead for the entries needs its own clock branch,
 taken early from the west tap, rather than the balance's steps.
 
-Open after this run: the marker map, and with it the cause of the slow convergence; the hold cells on the
-compositor inputs; the worst setup class (``u_steer1``'s read pointer into ``u_slice3``).
+Open after this run: the placement change in the west corner and a detailed route that ends; the hold cells
+on the compositor inputs; the worst setup class (``u_steer1``'s read pointer into ``u_slice3``). The
+scripted ECO stage has not run on a routed top.

@@ -125,12 +125,21 @@ stands in `signoff/pending` with its figure.
   targets but for one clock pin at 86.6 ps, and the global route spreads the registers again (52 beyond
   5% of the period). The floorplan check misses one item (92.8% of a 5 um window under `u_slice1`'s
   pins, where the clamp gates grew to four-drive sizes under the flow's slew limit on every pin; without
-  the limit it passes, and placement setup is 38 ps worse, top-exp-15). No detailed route was started on
-  the revised top, since timing is far from met.
+  the limit it passes, and placement setup is 38 ps worse, top-exp-15).
+- Top routing. The detailed route of top-exp-16's global route (top-route-5, `runs/top_route_5.rst`)
+  left 109,028 markers after pass 0 and 69,776 after pass 1, a third fewer a pass, and was stopped. The
+  router's marker report puts 13,868 of 41,152 listed markers in a corner 15 by 30 um at the west edge,
+  where stream 1's pins, its input stage, about a thousand hold cells and port 0's first W lane share the
+  bottom of the spine (bins filled to 0.8 to 0.94). The tree stage puts an HB4xp67 on most compositor
+  inputs (4,227 hold cells in all), because the entries are clocked after the reference register, and
+  the same cell costs the input's setup. Smaller hold cells (top-exp-18) and entries balanced ahead of
+  the mean by the existing balance (top-exp-19) did not help and are not kept. The placement of that
+  corner is the next change.
 - Top sign-off: the latest routed top is top-route-4, on the earlier RTL, with SIGNOFF FAIL (setup
   -517 ps at SS, output setup -361 ps, hold -36 ps at FF, 2,213 slew pins, clocks, 716 shorts from a
   detailed route stopped after two passes, routing, drc, levels and record; `runs/top_route_4.rst`).
-  The detailed route now runs to its end, and a scripted ECO stage follows it, but neither has run.
+  The detailed route of the revised top did not end (above), and the scripted ECO stage has not run on
+  a routed top.
 - The top has not been built on the views of the signed-off slice (slice-route-7) to the end, so its
   levels check, the flat timing with slice-port skew, the scan flush and the acceptance run of the final
   netlists have not been run on this design. `make signoff` has not been run on this commit.
