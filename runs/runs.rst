@@ -389,3 +389,13 @@ standard-cell area without the SRAMs. The record of each run is in the file name
      - not run
      - 64,770 cells
      - top_route_5.rst
+   * - top-exp-20
+     - ptc_top
+     - clock tree, from top-exp-16's grid database (soft blockage over stream 1's corner for global placement; not kept)
+     - -58.5
+     - -1.9
+     - -9.9
+     - not run
+     - not run
+     - not read
+     - top_route_5.rst

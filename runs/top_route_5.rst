@@ -157,6 +157,15 @@ above. With the 25 ps lead, 189 groups moved (13 in top-exp-16), the buffers abo
 added gates, and the gated registers spread to 111 ps. A lead for the entries needs its own clock branch,
 taken early from the west tap, rather than the balance's steps.
 
+A first try at the corner (top-exp-20) put a soft placement blockage over it above the lane's region
+(x = 0 to 25 um, y = 155 to 178 um) for the timing-driven global placement, and ran placement, stitching
+and the tree from top-exp-16's grid database at 4 threads. The placed corner thinned (the bin at 10, 160 um
+from 0.70 to 0.33 of its area), but after the tree's hold cells and legalization the corner's lower bins
+stood at 0.79 to 0.93 again (0.81 to 0.92 in top-exp-16), and the die still had 14 bins over 0.8. After
+the tree's repair setup was -58.5 ps (TNS -1.9 ns) against -38.9 ps, and hold at FF -9.9 ps against
++0.4 ps, with 792 hold cell insertions. The blockage is not kept: the hold cells, placed by legalization
+beside their loads, refill the corner whatever the global placer does, so they have to go first.
+
 Open after this run: the placement change in the west corner and a detailed route that ends; the hold cells
 on the compositor inputs; the worst setup class (``u_steer1``'s read pointer into ``u_slice3``). The
 scripted ECO stage has not run on a routed top.
