@@ -133,8 +133,9 @@ stands in `signoff/pending` with its figure.
   bottom of the spine (bins filled to 0.8 to 0.94). The tree stage puts an HB4xp67 on most compositor
   inputs (4,227 hold cells in all), because the entries are clocked after the reference register, and
   the same cell costs the input's setup. Smaller hold cells (top-exp-18) and entries balanced ahead of
-  the mean by the existing balance (top-exp-19) did not help and are not kept. The placement of that
-  corner is the next change.
+  the mean by the existing balance (top-exp-19) did not help and are not kept, nor did a soft blockage
+  over the corner (top-exp-20), which the hold cells refill at legalization. Fewer hold cells there, from
+  an early clock branch for the entries, and then the corner's placement are the next changes.
 - Top sign-off: the latest routed top is top-route-4, on the earlier RTL, with SIGNOFF FAIL (setup
   -517 ps at SS, output setup -361 ps, hold -36 ps at FF, 2,213 slew pins, clocks, 716 shorts from a
   detailed route stopped after two passes, routing, drc, levels and record; `runs/top_route_4.rst`).
