@@ -9,7 +9,22 @@ output=$2
 written=$source
 if [[ "$source" == *.odb ]]; then
     written="${output%.v}_written.v"
-    printf 'read_db %s\nwrite_verilog %s\n' "$source" "$written" > "${output%.v}_write.tcl"
+
+    # A name with white space ends its escaped identifier early, so its spaces become underscores.
+    cat > "${output%.v}_write.tcl" <<EOF
+read_db $source
+set block [ord::get_db_block]
+set renamed 0
+foreach object [concat [\$block getNets] [\$block getInsts]] {
+    set name [\$object getName]
+    if {[regexp {\s} \$name]} {
+        \$object rename [regsub -all {\s+} \$name _]
+        incr renamed
+    }
+}
+puts "\$renamed names with white space renamed"
+write_verilog $written
+EOF
     openroad -exit -no_init "${output%.v}_write.tcl" > "${output%.v}_write.log" 2>&1
     [ -s "$written" ]
 fi
