@@ -8,7 +8,7 @@ cd "$(dirname "$0")/.."
 out=build/checks/reset_x
 netlist=${1:-build/ptc_top/1_synth.v}
 kit="${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell"
-mkdir -p "$out/cells"
+mkdir -p "$out"
 
 files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 slice_files=$(python3 -c 'import json; print(" ".join(f for f in json.load(open("design.json"))["files"] if not f.startswith("rtl/top/")))')
@@ -29,17 +29,19 @@ fi
 
 # netlist with slice RTL
 # The kit has Verilog models of its RVT cells only. LVT and SLVT cells share their function, so their models
-# are the RVT files renamed, made here in the build directory.
+# are the RVT files renamed, made here in the build directory. The empty models cover the tap cells of a
+# placed netlist.
 if [ "$netlist" != none ]; then
     names+=(netlist)
     images+=(netlist)
     arguments+=("")
     expected+=(pass)
     cells=()
-    for model in "$kit"/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_RVT_TT_201020.v "$kit"/asap7sc7p5t_SEQ_RVT_TT_220101.v; do
+    for model in "$kit"/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_RVT_TT_201020.v "$kit"/asap7sc7p5t_SEQ_RVT_TT_220101.v "$kit"/empty.v; do
         cells+=("$model")
         for vt in L SL; do
-            flavour="$out/cells/$(basename "${model/RVT/${vt}VT}")"
+            mkdir -p "$out/cells/$vt"
+            flavour="$out/cells/$vt/$(basename "$model")"
             sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$vt/g" "$model" > "$flavour"
             cells+=("$flavour")
         done
