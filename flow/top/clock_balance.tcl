@@ -265,7 +265,8 @@ proc tune_slice_clocks {slices lead parasitics file {rounds 4}} {
             }
             lassign [$driver getLocation] x y
             for {set k 0} {$k < $value} {incr k} {
-                set index [dict incr pads $name]
+                dict incr pads $name
+                set index [dict get $pads $name]
                 insert_buffer -buffer_cell $slice_pad_buffer -net [get_nets [[$input getNet] getName]] \
                     -load_pins [get_pins [$driver getName]/A] \
                     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
