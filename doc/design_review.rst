@@ -494,8 +494,10 @@ Review of the RTL-time changes
      - minor
      - ``b_id_q`` and ``b_error_q`` load only with ``bvalid``. The compositor rule is that of R15.
      - the top and reset-unknown testbenches now drive ``bid`` and ``bresp`` unknown while ``bvalid`` is
-       low. Only the acceptance run, which checks every top flop on the final netlist, sees the flops,
-       and it has not run on this RTL.
+       low. Only the acceptance run, which checks every top flop on the final netlist, sees the flops.
+       On this RTL it has run on top-exp-16's global route only (top-netlist-checks-1), where it passed
+       with all 12,551 top flops known after reset, ``b_id_q`` and ``b_error_q`` of every port among
+       them. It has not run on a final netlist.
      - planned
    * - A7
      - A frame's base pair was loaded when the steering head forwarded the frame's first beat, which can

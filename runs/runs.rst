@@ -399,3 +399,13 @@ standard-cell area without the SRAMs. The record of each run is in the file name
      - not run
      - not read
      - top_route_5.rst
+   * - top-netlist-checks-1
+     - ptc_top
+     - acceptance, scan flush and reset-unknown runs on top-exp-16's global route with slice-route-7's final netlist (all passed)
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - 63,257 cells
+     - top_netlist_checks_1.rst
