@@ -193,6 +193,54 @@ puts [format "stream 2 leg: %d cells, region %.1f to %.1f um, %.1f to %.1f um" [
     [ord::dbu_to_microns $leg_west] [ord::dbu_to_microns $leg_east] [ord::dbu_to_microns $leg_bottom] \
     [ord::dbu_to_microns $leg_top]]
 
+# input stages
+# Each compositor stream's input stage (its entries, their clock gates, the read multiplexer and pointers) is
+# fenced at the west edge in a band of its own, stacked in the order of the streams' pins and reaching
+# $input_stage_depth um into the spine, from the W lanes' top to the north clamp bank. Left to the placer, stream
+# 1's stage stood in the rows of its pins at the bottom of the spine (1,165 cells at y = 150 to 170 um), beside
+# port 0's first W lane, and with its hold cells and port buffers filled the 10 um bins there to 0.8 to 0.94: the
+# detailed route of top-exp-16 (top-route-5) left a third of its markers in that corner. The port buffers that
+# land in a band join it, and the band keeps other cells out.
+set band_east [expr {[$core xMin] + int(round($input_stage_depth / [ord::dbu_to_microns $site_width])) * $site_width}]
+set band_bottom $lane_bottom
+dict for {west entry} $lane_tops {
+    lassign $entry east top
+    if {$west < $band_east} { set band_bottom [expr {max($band_bottom, $top + $row_height)}] }
+}
+set band_top [lindex $heights end-$clamp_rows]
+set streams {}
+foreach steer {u_steer0 u_steer1 u_steer2} stream {cmp0 cmp1 cmp2} {
+    set ys {}
+    foreach bterm [$block getBTerms] {
+        if {[string match ${stream}_* [$bterm getName]]} {
+            set box [$bterm getBBox]
+            lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+    }
+    set names {}
+    set area 0.0
+    foreach inst [$block getInsts] {
+        if {[string first $steer.u_input. [$inst getName]] != 0} continue
+        if {[$inst getPlacementStatus] in {FIRM LOCKED} || [dict exists $leg_members [$inst getName]]} continue
+        lappend names [$inst getName]
+        set area [expr {$area + [cell_area $inst]}]
+    }
+    lappend streams [list [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}] $steer $names $area]
+}
+set streams [lsort -real -index 0 $streams]
+set band_rows [expr {($band_top - $band_bottom) / $row_height}]
+set low $band_bottom
+foreach entry $streams index {0 1 2} {
+    lassign $entry centre steer names area
+    set high [expr {$index == 2 ? $band_top : $band_bottom + ($band_rows * ($index + 1) / 3) * $row_height}]
+    dict set lane_fences ${steer}_input [list [list [$core xMin] $low $band_east $high] $names]
+    puts [format "%s input stage: %d cells, %.1f um2, region x %.1f to %.1f um, y %.1f to %.1f um, fill %.2f" $steer \
+        [llength $names] [expr {$area / [ord::microns_to_dbu 1.0] ** 2}] [ord::dbu_to_microns [$core xMin]] \
+        [ord::dbu_to_microns $band_east] [ord::dbu_to_microns $low] [ord::dbu_to_microns $high] \
+        [expr {$area / (double($band_east - [$core xMin]) * ($high - $low))}]]
+    set low $high
+}
+
 # fences taken down for check_placement and put back, as {name box insts} for each
 proc lift_fences {} {
     set fences {}
