@@ -194,13 +194,14 @@ puts [format "stream 2 leg: %d cells, region %.1f to %.1f um, %.1f to %.1f um" [
     [ord::dbu_to_microns $leg_top]]
 
 # input stages
-# Each compositor stream's input stage (its entries, their clock gates, the read multiplexer and pointers) is
-# fenced at the west edge in a band of its own, stacked in the order of the streams' pins and reaching
-# $input_stage_depth um into the spine, from the W lanes' top to the north clamp bank. Left to the placer, stream
-# 1's stage stood in the rows of its pins at the bottom of the spine (1,165 cells at y = 150 to 170 um), beside
-# port 0's first W lane, and with its hold cells and port buffers filled the 10 um bins there to 0.8 to 0.94: the
-# detailed route of top-exp-16 (top-route-5) left a third of its markers in that corner. The port buffers that
-# land in a band join it, and the band keeps other cells out.
+# The input stages of streams 0 and 1 are fenced at the west edge, each in a band of its own, stacked in the order
+# of their pins and reaching $input_stage_depth um into the spine, from the W lanes' top to the north clamp bank.
+# Left to the placer, stream 1's stage stood in the rows of its pins at the bottom of the spine (1,165 cells at
+# y = 150 to 170 um), beside port 0's first W lane, and with its hold cells and port buffers filled the 10 um bins
+# there to 0.8 to 0.94: the detailed route of top-exp-16 (top-route-5) left a third of its markers in that
+# corner. Stream 2's stage stays beside its leg, since the leg's in_ready reaches the stage's full flag in the
+# same cycle: fenced at the west edge, 370 um from the leg, that path failed by 308 ps at placement. The port
+# buffers that land in a band join it, and the band keeps other cells out.
 set band_east [expr {[$core xMin] + int(round($input_stage_depth / [ord::dbu_to_microns $site_width])) * $site_width}]
 set band_bottom $lane_bottom
 dict for {west entry} $lane_tops {
@@ -209,7 +210,7 @@ dict for {west entry} $lane_tops {
 }
 set band_top [lindex $heights end-$clamp_rows]
 set streams {}
-foreach steer {u_steer0 u_steer1 u_steer2} stream {cmp0 cmp1 cmp2} {
+foreach steer {u_steer0 u_steer1} stream {cmp0 cmp1} {
     set ys {}
     foreach bterm [$block getBTerms] {
         if {[string match ${stream}_* [$bterm getName]]} {
@@ -221,7 +222,7 @@ foreach steer {u_steer0 u_steer1 u_steer2} stream {cmp0 cmp1 cmp2} {
     set area 0.0
     foreach inst [$block getInsts] {
         if {[string first $steer.u_input. [$inst getName]] != 0} continue
-        if {[$inst getPlacementStatus] in {FIRM LOCKED} || [dict exists $leg_members [$inst getName]]} continue
+        if {[$inst getPlacementStatus] in {FIRM LOCKED}} continue
         lappend names [$inst getName]
         set area [expr {$area + [cell_area $inst]}]
     }
@@ -230,9 +231,9 @@ foreach steer {u_steer0 u_steer1 u_steer2} stream {cmp0 cmp1 cmp2} {
 set streams [lsort -real -index 0 $streams]
 set band_rows [expr {($band_top - $band_bottom) / $row_height}]
 set low $band_bottom
-foreach entry $streams index {0 1 2} {
+foreach entry $streams index {0 1} {
     lassign $entry centre steer names area
-    set high [expr {$index == 2 ? $band_top : $band_bottom + ($band_rows * ($index + 1) / 3) * $row_height}]
+    set high [expr {$index == 1 ? $band_top : $band_bottom + ($band_rows / 2) * $row_height}]
     dict set lane_fences ${steer}_input [list [list [$core xMin] $low $band_east $high] $names]
     puts [format "%s input stage: %d cells, %.1f um2, region x %.1f to %.1f um, y %.1f to %.1f um, fill %.2f" $steer \
         [llength $names] [expr {$area / [ord::microns_to_dbu 1.0] ** 2}] [ord::dbu_to_microns [$core xMin]] \
