@@ -7,7 +7,8 @@ file mkdir $report_dir
 read_db $build_dir/5_1_grt.odb
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
-detailed_route -output_drc $report_dir/detail_route_drc.rpt -drc_report_iter_step 5 -verbose 1
+# a marker report after every pass, for the map of where the markers stay
+detailed_route -output_drc $report_dir/detail_route_drc.rpt -drc_report_iter_step 1 -verbose 1
 set antenna_violations [check_antennas -report_file $report_dir/detail_route_antennas.txt]
 
 # markers left after the last pass, counted for the ECO stage and sign-off

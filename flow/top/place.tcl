@@ -200,7 +200,9 @@ puts [format "stream 2 leg: %d cells, region %.1f to %.1f um, %.1f to %.1f um" [
 # y = 150 to 170 um), beside port 0's first W lane, and with its hold cells and port buffers filled the 10 um bins
 # there to 0.8 to 0.94: the detailed route of top-exp-16 (top-route-5) left a third of its markers in that
 # corner. Stream 2's stage stays beside its leg, since the leg's in_ready reaches the stage's full flag in the
-# same cycle: fenced at the west edge, 370 um from the leg, that path failed by 308 ps at placement. The port
+# same cycle: fenced at the west edge, 370 um from the leg, that path failed by 308 ps at placement. A band holds
+# its stage's read multiplexer too: fenced without it (top-exp-21), the stage's 1,600 multiplexer cells stood in a
+# column just east of the band, at 27 pins/um2, and the global route could not clear its overflow. The port
 # buffers that land in a band join it, and the band keeps other cells out.
 set band_east [expr {[$core xMin] + int(round($input_stage_depth / [ord::dbu_to_microns $site_width])) * $site_width}]
 set band_bottom $lane_bottom
@@ -223,6 +225,26 @@ foreach steer {u_steer0 u_steer1} stream {cmp0 cmp1} {
     foreach inst [$block getInsts] {
         if {[string first $steer.u_input. [$inst getName]] != 0} continue
         if {[$inst getPlacementStatus] in {FIRM LOCKED}} continue
+        lappend names [$inst getName]
+        set area [expr {$area + [cell_area $inst]}]
+    }
+    # the read multiplexer and its select buffers, found as the free logic in front of the slices that the stage feeds
+    set stage_pins {}
+    foreach slice [slice_instances $block] {
+        set pins [lmap iterm [$slice getITerms] {
+            if {![string match in_data* [[$iterm getMTerm] getName]]} continue
+            get_pins [$slice getName]/[[$iterm getMTerm] getName]
+        }]
+        foreach cell [get_fanin -to $pins -flat -only_cells] {
+            if {[string match $steer.u_input.* [get_full_name $cell]]} {
+                lappend stage_pins {*}$pins
+                break
+            }
+        }
+    }
+    foreach cell [get_fanin -to $stage_pins -flat -only_cells] {
+        set inst [free_logic $cell]
+        if {$inst eq "" || [dict exists $leg_members [$inst getName]]} continue
         lappend names [$inst getName]
         set area [expr {$area + [cell_area $inst]}]
     }
