@@ -337,6 +337,17 @@ puts "scan enable: $count buffers"
 
 global_placement -timing_driven -density $place_density
 
+# rank of each value in the list, as a list in the same order
+proc rank_positions {values} {
+    set ranks [lrepeat [llength $values] 0]
+    set rank 0
+    foreach index [lsort -integer -indices $values] {
+        lset ranks $index $rank
+        incr rank
+    }
+    return $ranks
+}
+
 # lanes and leg into their regions
 # The fences are set only now, since the global placer diverged on them (GPL-0304, as on the clamp banks of
 # top-place-2). Each group is drawn into its region, its cells keeping their order in x and y, and is legalized
@@ -355,6 +366,12 @@ dict for {name group} $lane_regions {
     set insts [$group getInsts]
     set xs [lmap inst $insts { lindex [$inst getLocation] 0 }]
     set ys [lmap inst $insts { lindex [$inst getLocation] 1 }]
+    # An input stage's band is filled by rank in x and in y, since a few select buffers that the placer put near
+    # the slices stretched the stage's span and squeezed the rest into the band's western 20 um at 0.8 to 0.96.
+    if {[string match *_input $name]} {
+        set xs [rank_positions $xs]
+        set ys [rank_positions $ys]
+    }
     set x_low [tcl::mathfunc::min {*}$xs]
     set y_low [tcl::mathfunc::min {*}$ys]
     set x_span [expr {max(1, [tcl::mathfunc::max {*}$xs] - $x_low)}]
