@@ -194,32 +194,19 @@ puts [format "stream 2 leg: %d cells, region %.1f to %.1f um, %.1f to %.1f um" [
     [ord::dbu_to_microns $leg_top]]
 
 # input stages
-# The input stages of streams 0 and 1 are fenced at the west edge, each in a band of its own, stacked in the order
-# of their pins and reaching $input_stage_depth um into the spine, from the W lanes' top to the north clamp bank.
-# Left to the placer, stream 1's stage stood in the rows of its pins at the bottom of the spine (1,165 cells at
-# y = 150 to 170 um), beside port 0's first W lane, and with its hold cells and port buffers filled the 10 um bins
-# there to 0.8 to 0.94: the detailed route of top-exp-16 (top-route-5) left a third of its markers in that
-# corner. Stream 2's stage stays beside its leg, since the leg's in_ready reaches the stage's full flag in the
-# same cycle: fenced at the west edge, 370 um from the leg, that path failed by 308 ps at placement. A band holds
-# its stage's read multiplexer too: fenced without it (top-exp-21), the stage's 1,600 multiplexer cells stood in a
-# column just east of the band, at 27 pins/um2, and the global route could not clear its overflow. The port
-# buffers that land in a band join it, and the band keeps other cells out.
-set band_east [expr {[$core xMin] + int(round($input_stage_depth / [ord::dbu_to_microns $site_width])) * $site_width}]
-set band_bottom $lane_bottom
-dict for {west entry} $lane_tops {
-    lassign $entry east top
-    if {$west < $band_east} { set band_bottom [expr {max($band_bottom, $top + $row_height)}] }
-}
+# The input stages of streams 0 and 1 are each fenced in a band at the west edge, along the in_data pins of the
+# nearer slice that they feed (u_slice2 below the spine for stream 1, u_slice0 above it for stream 0): as wide as
+# those pins' span from the edge, and as tall as the band's fill needs, above the W lanes or below the north clamp
+# bank. A band holds the stage's entries, pointers, clock gates and read multiplexer, and the port buffers that
+# land in it. Left to the placer, stream 1's stage stood in the rows of its pins at the bottom of the spine
+# (1,165 cells at y = 150 to 170 um), and with its hold cells and port buffers filled the 10 um bins there to
+# 0.8 to 0.94, where the detailed route of top-exp-16 (top-route-5) left a third of its markers. The rows between
+# the two bands stay free for stream 2's inputs, which cross the west edge to its stage beside the leg: bands
+# filling the whole west edge (top-exp-22 to -24) overflowed the global route 23,000 times there. Stream 2's stage
+# stays beside its leg, since the leg's in_ready reaches the stage's full flag in the same cycle (fenced at the
+# west edge in top-exp-21, that path failed by 308 ps at placement).
 set band_top [lindex $heights end-$clamp_rows]
-set streams {}
-foreach steer {u_steer0 u_steer1} stream {cmp0 cmp1} {
-    set ys {}
-    foreach bterm [$block getBTerms] {
-        if {[string match ${stream}_* [$bterm getName]]} {
-            set box [$bterm getBBox]
-            lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
-        }
-    }
+foreach steer {u_steer0 u_steer1} {
     set names {}
     set area 0.0
     foreach inst [$block getInsts] {
@@ -228,40 +215,60 @@ foreach steer {u_steer0 u_steer1} stream {cmp0 cmp1} {
         lappend names [$inst getName]
         set area [expr {$area + [cell_area $inst]}]
     }
-    # the read multiplexer and its select buffers, found as the free logic in front of the slices that the stage feeds
+
+    # the slices that the stage feeds, with their in_data pins
     set stage_pins {}
+    set near_slice ""
+    set near_east 0
     foreach slice [slice_instances $block] {
-        set pins [lmap iterm [$slice getITerms] {
+        set pins {}
+        set xs {}
+        foreach iterm [$slice getITerms] {
             if {![string match in_data* [[$iterm getMTerm] getName]]} continue
-            get_pins [$slice getName]/[[$iterm getMTerm] getName]
-        }]
+            lappend pins [get_pins [$slice getName]/[[$iterm getMTerm] getName]]
+            lappend xs [pin_x $iterm]
+        }
+        set fed 0
         foreach cell [get_fanin -to $pins -flat -only_cells] {
             if {[string match $steer.u_input.* [get_full_name $cell]]} {
-                lappend stage_pins {*}$pins
+                set fed 1
                 break
             }
         }
+        if {!$fed} continue
+        lappend stage_pins {*}$pins
+        if {$near_slice eq "" || [tcl::mathfunc::min {*}$xs] < $near_west} {
+            set near_slice $slice
+            set near_west [tcl::mathfunc::min {*}$xs]
+            set near_east [tcl::mathfunc::max {*}$xs]
+        }
     }
+
+    # the read multiplexer and its select buffers: the free logic in front of those pins
     foreach cell [get_fanin -to $stage_pins -flat -only_cells] {
         set inst [free_logic $cell]
         if {$inst eq "" || [dict exists $leg_members [$inst getName]]} continue
         lappend names [$inst getName]
         set area [expr {$area + [cell_area $inst]}]
     }
-    lappend streams [list [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}] $steer $names $area]
-}
-set streams [lsort -real -index 0 $streams]
-set band_rows [expr {($band_top - $band_bottom) / $row_height}]
-set low $band_bottom
-foreach entry $streams index {0 1} {
-    lassign $entry centre steer names area
-    set high [expr {$index == 1 ? $band_top : $band_bottom + ($band_rows / 2) * $row_height}]
-    dict set lane_fences ${steer}_input [list [list [$core xMin] $low $band_east $high] $names]
-    puts [format "%s input stage: %d cells, %.1f um2, region x %.1f to %.1f um, y %.1f to %.1f um, fill %.2f" $steer \
+
+    set east [expr {[$core xMin] + ($near_east - [$core xMin]) / $site_width * $site_width}]
+    set rows [expr {int(ceil($area / $input_stage_fill / ($east - [$core xMin]) / $row_height))}]
+    if {[[$near_slice getBBox] yMax] <= [lindex $heights 0]} {
+        set low $lane_bottom
+        dict for {west entry} $lane_tops {
+            lassign $entry lane_east top
+            if {$west < $east} { set low [expr {max($low, $top + $row_height)}] }
+        }
+        set high [expr {$low + $rows * $row_height}]
+    } else {
+        set high $band_top
+        set low [expr {$high - $rows * $row_height}]
+    }
+    dict set lane_fences ${steer}_input [list [list [$core xMin] $low $east $high] $names]
+    puts [format "%s input stage: %d cells, %.1f um2, region x %.1f to %.1f um, y %.1f to %.1f um, along %s" $steer \
         [llength $names] [expr {$area / [ord::microns_to_dbu 1.0] ** 2}] [ord::dbu_to_microns [$core xMin]] \
-        [ord::dbu_to_microns $band_east] [ord::dbu_to_microns $low] [ord::dbu_to_microns $high] \
-        [expr {$area / (double($band_east - [$core xMin]) * ($high - $low))}]]
-    set low $high
+        [ord::dbu_to_microns $east] [ord::dbu_to_microns $low] [ord::dbu_to_microns $high] [$near_slice getName]]
 }
 
 # fences taken down for check_placement and put back, as {name box insts} for each

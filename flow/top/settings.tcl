@@ -113,9 +113,8 @@ set leg_prefix u_steer2.g_long.u_leg.
 # the first global routing pass overflowed 14,000 times there. At 0.3 it reaches into the empty upper part of
 # the spine under the notch.
 set leg_fill 0.3
-# Streams 0 and 1 have their input stages fenced this deep at the west edge (um): at 45 um each band is filled to
-# about 0.26, with room for the hold cells and port buffers of its inputs.
-set input_stage_depth 45.0
+# share of an input stage's band that its cells fill, leaving room for the hold cells and port buffers
+set input_stage_fill 0.35
 # a clamp bank's fence reaches past its slice by this much, for the gates of the outermost pins
 set bank_overhang_sites 20
 set scan_enable_buffer BUFx4_ASAP7_75t_L
