@@ -193,6 +193,84 @@ puts [format "stream 2 leg: %d cells, region %.1f to %.1f um, %.1f to %.1f um" [
     [ord::dbu_to_microns $leg_west] [ord::dbu_to_microns $leg_east] [ord::dbu_to_microns $leg_bottom] \
     [ord::dbu_to_microns $leg_top]]
 
+# input stages
+# The input stages of streams 0 and 1 are each fenced in a band at the west edge, along the in_data pins of the
+# nearer slice that they feed (u_slice2 below the spine for stream 1, u_slice0 above it for stream 0): as wide as
+# those pins' span from the edge, and as tall as the band's fill needs, above the W lanes or below the north clamp
+# bank. A band holds the stage's entries, pointers, clock gates and read multiplexer, and the port buffers that
+# land in it. Left to the placer, stream 1's stage stood in the rows of its pins at the bottom of the spine
+# (1,165 cells at y = 150 to 170 um), and with its hold cells and port buffers filled the 10 um bins there to
+# 0.8 to 0.94, where the detailed route of top-exp-16 (top-route-5) left a third of its markers. The rows between
+# the two bands stay free for stream 2's inputs, which cross the west edge to its stage beside the leg: bands
+# filling the whole west edge (top-exp-22 to -24) overflowed the global route 23,000 times there. Stream 2's stage
+# stays beside its leg, since the leg's in_ready reaches the stage's full flag in the same cycle (fenced at the
+# west edge in top-exp-21, that path failed by 308 ps at placement).
+set band_top [lindex $heights end-$clamp_rows]
+foreach steer {u_steer0 u_steer1} {
+    set names {}
+    set area 0.0
+    foreach inst [$block getInsts] {
+        if {[string first $steer.u_input. [$inst getName]] != 0} continue
+        if {[$inst getPlacementStatus] in {FIRM LOCKED}} continue
+        lappend names [$inst getName]
+        set area [expr {$area + [cell_area $inst]}]
+    }
+
+    # the slices that the stage feeds, with their in_data pins
+    set stage_pins {}
+    set near_slice ""
+    set near_east 0
+    foreach slice [slice_instances $block] {
+        set pins {}
+        set xs {}
+        foreach iterm [$slice getITerms] {
+            if {![string match in_data* [[$iterm getMTerm] getName]]} continue
+            lappend pins [get_pins [$slice getName]/[[$iterm getMTerm] getName]]
+            lappend xs [pin_x $iterm]
+        }
+        set fed 0
+        foreach cell [get_fanin -to $pins -flat -only_cells] {
+            if {[string match $steer.u_input.* [get_full_name $cell]]} {
+                set fed 1
+                break
+            }
+        }
+        if {!$fed} continue
+        lappend stage_pins {*}$pins
+        if {$near_slice eq "" || [tcl::mathfunc::min {*}$xs] < $near_west} {
+            set near_slice $slice
+            set near_west [tcl::mathfunc::min {*}$xs]
+            set near_east [tcl::mathfunc::max {*}$xs]
+        }
+    }
+
+    # the read multiplexer and its select buffers: the free logic in front of those pins
+    foreach cell [get_fanin -to $stage_pins -flat -only_cells] {
+        set inst [free_logic $cell]
+        if {$inst eq "" || [dict exists $leg_members [$inst getName]]} continue
+        lappend names [$inst getName]
+        set area [expr {$area + [cell_area $inst]}]
+    }
+
+    set east [expr {[$core xMin] + ($near_east - [$core xMin]) / $site_width * $site_width}]
+    set rows [expr {int(ceil($area / $input_stage_fill / ($east - [$core xMin]) / $row_height))}]
+    if {[[$near_slice getBBox] yMax] <= [lindex $heights 0]} {
+        set low $lane_bottom
+        dict for {west entry} $lane_tops {
+            lassign $entry lane_east top
+            if {$west < $east} { set low [expr {max($low, $top + $row_height)}] }
+        }
+        set high [expr {$low + $rows * $row_height}]
+    } else {
+        set high $band_top
+        set low [expr {$high - $rows * $row_height}]
+    }
+    dict set lane_fences ${steer}_input [list [list [$core xMin] $low $east $high] $names]
+    puts [format "%s input stage: %d cells, %.1f um2, region x %.1f to %.1f um, y %.1f to %.1f um, along %s" $steer \
+        [llength $names] [expr {$area / [ord::microns_to_dbu 1.0] ** 2}] [ord::dbu_to_microns [$core xMin]] \
+        [ord::dbu_to_microns $east] [ord::dbu_to_microns $low] [ord::dbu_to_microns $high] [$near_slice getName]]
+}
+
 # fences taken down for check_placement and put back, as {name box insts} for each
 proc lift_fences {} {
     set fences {}
@@ -266,6 +344,17 @@ puts "scan enable: $count buffers"
 
 global_placement -timing_driven -density $place_density
 
+# rank of each value in the list, as a list in the same order
+proc rank_positions {values} {
+    set ranks [lrepeat [llength $values] 0]
+    set rank 0
+    foreach index [lsort -integer -indices $values] {
+        lset ranks $index $rank
+        incr rank
+    }
+    return $ranks
+}
+
 # lanes and leg into their regions
 # The fences are set only now, since the global placer diverged on them (GPL-0304, as on the clamp banks of
 # top-place-2). Each group is drawn into its region, its cells keeping their order in x and y, and is legalized
@@ -284,6 +373,12 @@ dict for {name group} $lane_regions {
     set insts [$group getInsts]
     set xs [lmap inst $insts { lindex [$inst getLocation] 0 }]
     set ys [lmap inst $insts { lindex [$inst getLocation] 1 }]
+    # An input stage's band is filled by rank in x and in y, since a few select buffers that the placer put near
+    # the slices stretched the stage's span and squeezed the rest into the band's western 20 um at 0.8 to 0.96.
+    if {[string match *_input $name]} {
+        set xs [rank_positions $xs]
+        set ys [rank_positions $ys]
+    }
     set x_low [tcl::mathfunc::min {*}$xs]
     set y_low [tcl::mathfunc::min {*}$ys]
     set x_span [expr {max(1, [tcl::mathfunc::max {*}$xs] - $x_low)}]
