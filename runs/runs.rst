@@ -409,3 +409,63 @@ standard-cell area without the SRAMs. The record of each run is in the file name
      - not run
      - 63,257 cells
      - top_netlist_checks_1.rst
+   * - top-exp-21
+     - ptc_top
+     - placement (stopped in the tree stage)
+     - -308.1
+     - -0.72
+     - not read
+     - not run
+     - not run
+     - not read
+     - top_exp_21.rst
+   * - top-exp-22
+     - ptc_top
+     - clock tree (global route stopped, overflow not cleared)
+     - -27.0
+     - -0.40
+     - -0.2
+     - not read
+     - not run
+     - 62,135 cells
+     - top_exp_21.rst
+   * - top-exp-23
+     - ptc_top
+     - clock tree (global route stopped)
+     - -69.2
+     - -3.05
+     - +2.7
+     - not read
+     - not run
+     - 62,933 cells
+     - top_exp_21.rst
+   * - top-exp-24
+     - ptc_top
+     - global route
+     - -445.7
+     - -109.0
+     - -37.4
+     - 23,036
+     - not run
+     - 63,493 cells
+     - top_exp_21.rst
+   * - top-exp-25
+     - ptc_top
+     - global route
+     - -453.6
+     - -113.4
+     - -75.7
+     - 9,029
+     - not run
+     - 62,833 cells
+     - top_exp_21.rst
+   * - top-exp-26
+     - ptc_top
+     - global route
+     - -180.1
+     - -18.0
+     - -29.2
+     - 176 (1 in the report)
+     - not run
+     - 63,108 cells
+     - top_exp_21.rst

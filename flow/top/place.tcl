@@ -197,14 +197,14 @@ puts [format "stream 2 leg: %d cells, region %.1f to %.1f um, %.1f to %.1f um" [
 # The input stages of streams 0 and 1 are each fenced in a band at the west edge, along the in_data pins of the
 # nearer slice that they feed (u_slice2 below the spine for stream 1, u_slice0 above it for stream 0): as wide as
 # those pins' span from the edge, and as tall as the band's fill needs, above the W lanes or below the north clamp
-# bank. A band holds the stage's entries, pointers, clock gates and read multiplexer, and the port buffers that
-# land in it. Left to the placer, stream 1's stage stood in the rows of its pins at the bottom of the spine
-# (1,165 cells at y = 150 to 170 um), and with its hold cells and port buffers filled the 10 um bins there to
-# 0.8 to 0.94, where the detailed route of top-exp-16 (top-route-5) left a third of its markers. The rows between
-# the two bands stay free for stream 2's inputs, which cross the west edge to its stage beside the leg: bands
-# filling the whole west edge (top-exp-22 to -24) overflowed the global route 23,000 times there. Stream 2's stage
-# stays beside its leg, since the leg's in_ready reaches the stage's full flag in the same cycle (fenced at the
-# west edge in top-exp-21, that path failed by 308 ps at placement).
+# bank. A band holds the stage's entries, pointers, clock gates and read multiplexer, and the port buffers that land
+# in it. Left to the placer, stream 1's stage stood in the rows of its pins at the bottom of the spine (1,165 cells
+# at y = 150 to 170 um), and with its hold cells and port buffers filled the 10 um bins there to 0.8 to 0.94, where
+# the detailed route of top-exp-16 (top-route-5) left a third of its markers. The rows between the two bands stay
+# free for stream 2's inputs, which cross the west edge to its stage beside the leg: bands filling the whole west
+# edge (top-exp-22, -24 and -25) overflowed the global route 9,000 to 23,000 times there. Stream 2's stage stays
+# beside its leg, since the leg's in_ready reaches the stage's full flag in the same cycle (fenced at the west edge
+# in top-exp-21, that path failed by 308 ps at placement).
 set band_top [lindex $heights end-$clamp_rows]
 foreach steer {u_steer0 u_steer1} {
     set names {}

@@ -44,12 +44,12 @@ parasitics. Figures that rest on the SRAMs' typical-only models are estimates.
 |---|---|---|---|
 | core clock, slice | 0.943 ns | setup slack +1.1 ps, hold slack +4.2 ps, 42,220 endpoints | slice-route-7, sign-off |
 | core clock, top | 0.943 ns | setup -517 ps at SS (6,055 of 24,376 endpoints), hold -36 ps at FF; missed | top-route-4, sign-off (earlier RTL) |
-| core clock, revised top | 0.943 ns | with ideal clocks at placement, worst setup -16.5 ps; after the tree's repair -38.9 ps, hold +0.4 ps at FF; at global route setup -295 ps, hold -22 ps at FF; missed | top-exp-16 |
+| core clock, revised top | 0.943 ns | with ideal clocks at placement, worst setup -16.5 ps; after the tree's repair -47.2 ps, hold +1.5 ps at FF; at global route setup -122 ps (-180 ps after the stage's reroute), hold -29 ps at FF; missed | top-exp-26 |
 | tile rate (`tile_interval_ratio`) | at most 1.0 at both levels | 1.0 at both levels: 8.000 cycles a tile at P = 8 | slice-route-7, sign-off; top bench, workload run |
 | latency, last row in to last beat out | at most 20 cycles | 18 on the workload, 20 worst, which is the derived worst case (specification, Latency) | slice bench, all runs; worst case in `+test=headers` |
 | raw tiles at the AXI4 ports | stated | 8.062 cycles a tile a slice, no gap inside a burst with `wready` high | top bench, raw run, on the revised RTL |
 | slice size | planned 56,000 cells, sign-off allows 1.5 times | 50,173 synthesized (44,638 counted by sign-off's size check), 58,794 placed | slice-route-7, sign-off |
-| top size | planned 34,000 cells, sign-off allows 1.5 times | 40,275 synthesized on the revised RTL, 63,257 after the tree | `make top-synth`; top-exp-16 |
+| top size | planned 34,000 cells, sign-off allows 1.5 times | 40,275 synthesized on the revised RTL, 63,108 after the tree | `make top-synth`; top-exp-26 |
 | slice outline (`die_area_um2`) | at most 23,800 um2 | 23,188 um2 (172.8 x 134.19 um) | slice-route-7, sign-off goals |
 | top outline (`die_area_um2`) | at most 276,000 um2 | 269,671 um2 (735.48 x 366.66 um, the L's bounding box), not yet judged by sign-off | top-exp-7, floorplan |
 | channels between slices | at most 12 um | 10.0 to 10.1 um | top-route-2, `make check-floorplan-top` |
