@@ -944,6 +944,13 @@ the leg's bus to ``u_slice5`` and one of the two sources of every W bit. The pla
 included. With the leg centred between the two slices (top-exp-13), 2,338 nets crossed the spine 20 um
 west of the gap, more than its horizontal tracks.
 
+The input stages of streams 0 and 1 are fenced at the west edge, each along the in_data pins of the
+nearer slice that it feeds (``u_slice0`` and ``u_slice2``, x = 10.4 to 87.4 um): 85 um wide and as tall
+as a fill of 0.35 needs, 17.6 um for a stage's 2,729 cells, one band below the north clamp bank and one
+above port 0's W lanes. The 33 um between the two bands stay free for stream 2's inputs, which cross to
+that stream's stage beside the leg. Stream 2's stage is not fenced at the edge, since the leg's
+``in_ready`` reaches its full flag in the same cycle.
+
 The box follows from the slice's own size, w x h = 173.286 x 134.460 um, with gaps of 10 um between
 slices, margins of 7 um at the west and east edges and 4 um at the south and north edges:
 

@@ -17,9 +17,10 @@ pins on the north edge.
 
 ![ptc_top placed](doc/images/ptc_top.png)
 
-The placed top of the revised RTL (run top-exp-16, drawn by `make top-picture`): the AXI4 pins spread
+The placed top of the revised RTL (run top-exp-26, drawn by `make top-picture`): the AXI4 pins spread
 along the whole south edge on every third M7 track, the W lanes of the three ports fenced in a row along
-the spine's south edge above their pins, the clamp banks along the slice edges, and the stream 2 leg
+the spine's south edge above their pins, the clamp banks along the slice edges, the input stages of
+streams 0 and 1 in bands at the west edge along the in_data pins of slices 0 and 2, and the stream 2 leg
 over the in_data pins of slice 4 under the notch.
 
 **Status: the slice is signed off; the top is not, so the design is not signed off.** The slice of the
