@@ -469,3 +469,13 @@ standard-cell area without the SRAMs. The record of each run is in the file name
      - not run
      - 63,108 cells
      - top_exp_21.rst
+   * - top-route-6
+     - ptc_top
+     - detailed route, stopped in pass 4 (top-exp-26)
+     - not read
+     - not read
+     - not read
+     - 176
+     - 25,451 after pass 3
+     - 63,108 cells
+     - top_route_6.rst

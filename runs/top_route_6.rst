@@ -17,8 +17,13 @@ judged on its markers.
      - 86,655 markers, 31.3 minutes, 24.8 GB
    * - 1
      - 69,776 markers, 41.8 minutes
-     - 46,740 markers, 43.3 minutes
-PASS2ROWS
+     - 46,740 markers, 43.4 minutes, 25.7 GB
+   * - 2
+     - not run
+     - 44,502 markers, 24.2 minutes
+   * - 3
+     - not run
+     - 25,451 markers, 49.9 minutes
 
 Marker map after pass 1
 -----------------------
@@ -55,6 +60,12 @@ with clamp gates, the BUFx6f repeaters behind them, the lanes' entries and their
 placement must thin that strip: more room between each clamp bank and the W lanes above it, and the lanes'
 entries spread over more rows.
 
+After pass 3 the report lists 24,182 markers, 20,841 of them at y = 140 to 160 um: the same strip above
+the lower slices, most at x = 100 to 200 um (8,275) and 500 to 550 um (3,162). The only other cluster is at
+the west edge in the bottom rows of stream 0's band and below it (2,047 markers at x = 0 to 20 um,
+y = 200 to 220 um), where stream 0's pins meet the band. A pass removed 46% of the markers in pass 1, 5% in
+pass 2 and 43% in pass 3, so the route would have needed several more passes of 25 to 50 minutes.
+
 W outputs
 ---------
 
@@ -68,5 +79,5 @@ yet known.
 Not run
 -------
 
-The route was stopped after pass STOPPASS, so there is no routed database, no extracted timing, no ECO and no
+The route was stopped in pass 4, at the end of the session's time, so there is no routed database, no extracted timing, no ECO and no
 sign-off run of the revised top.

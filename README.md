@@ -127,16 +127,19 @@ stands in `signoff/pending` with its figure.
   5% of the period). The floorplan check misses one item (92.8% of a 5 um window under `u_slice1`'s
   pins, where the clamp gates grew to four-drive sizes under the flow's slew limit on every pin; without
   the limit it passes, and placement setup is 38 ps worse, top-exp-15).
-- Top routing. The detailed route of top-exp-16's global route (top-route-5, `runs/top_route_5.rst`)
-  left 109,028 markers after pass 0 and 69,776 after pass 1, a third fewer a pass, and was stopped. The
-  router's marker report puts 13,868 of 41,152 listed markers in a corner 15 by 30 um at the west edge,
-  where stream 1's pins, its input stage, about a thousand hold cells and port 0's first W lane share the
-  bottom of the spine (bins filled to 0.8 to 0.94). The tree stage puts an HB4xp67 on most compositor
-  inputs (4,227 hold cells in all), because the entries are clocked after the reference register, and
-  the same cell costs the input's setup. Smaller hold cells (top-exp-18) and entries balanced ahead of
-  the mean by the existing balance (top-exp-19) did not help and are not kept, nor did a soft blockage
-  over the corner (top-exp-20), which the hold cells refill at legalization. Fewer hold cells there, from
-  an early clock branch for the entries, and then the corner's placement are the next changes.
+- Top routing. The detailed route of top-exp-16 (top-route-5, `runs/top_route_5.rst`) left 69,776
+  markers after two passes, half of the listed ones in a corner at the west edge where stream 1's input
+  stage, its hold cells and port 0's first W lane shared the bottom of the spine, and was stopped. The
+  input stages of streams 0 and 1 now stand in fenced bands along their nearer slice's in_data pins,
+  with the rows between them left to stream 2's inputs (top-exp-21 to -26, `runs/top_exp_21.rst`):
+  global route overflow 176, setup -122 ps against -295 ps at global route, compositor inputs -28 ps
+  against -210 ps. Its detailed route (top-route-6, `runs/top_route_6.rst`) left 86,655, 46,740, 44,502
+  and 25,451 markers after passes 0 to 3, with the west corner down to a sixth of the listed markers; the
+  rest stand along the spine's south edge, where the lower slices' outputs rise through their clamp
+  banks into the W lanes. The route was stopped before its end, so no routed database of the revised
+  top exists. Thinning that strip (room between the clamp banks and the lanes, lanes over more rows) is
+  the next change, and 437 of the 1,536 W nets still detour below the spine in the global route, with
+  the cause not yet found.
 - Top sign-off: the latest routed top is top-route-4, on the earlier RTL, with SIGNOFF FAIL (setup
   -517 ps at SS, output setup -361 ps, hold -36 ps at FF, 2,213 slew pins, clocks, 716 shorts from a
   detailed route stopped after two passes, routing, drc, levels and record; `runs/top_route_4.rst`).
