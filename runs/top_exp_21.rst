@@ -151,3 +151,7 @@ names in this database still carry the pad dictionary (fixed in the flow after t
 only for a netlist written from it.
 
 The database went on to detailed routing (top-route-6).
+
+The floorplan check (``make check-floorplan-top``, run on top-exp-26's placed database) holds 24 of 25 items,
+with the same miss as top-exp-16: cells under ``u_slice1``'s pins fill 92.8% of a 5 um window of the bank
+rows.
