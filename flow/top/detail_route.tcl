@@ -1,7 +1,8 @@
 source flow/top/settings.tcl
 source flow/top/backend.tcl
-# detailed routing on fourteen threads; a run repeats exactly only at the same count
-set_thread_count 14
+# detailed routing on fourteen threads unless DRT_THREADS says otherwise; a run repeats exactly only at the same
+# count, so each run record names it
+set_thread_count [expr {[info exists ::env(DRT_THREADS)] ? $::env(DRT_THREADS) : 14}]
 file mkdir $report_dir
 
 read_db $build_dir/5_1_grt.odb
