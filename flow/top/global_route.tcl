@@ -27,6 +27,12 @@ foreach net [$block getNets] {
     }
 }
 
+# cells spread for the detailed router, before the route
+set_placement_padding -global -left $route_padding_sites -right $route_padding_sites
+pad_clamp_gates
+detailed_placement -max_displacement $detail_max_displacement
+check_placement -verbose
+
 # routing resources
 foreach {layer adjustment} [concat $route_adjustments $global_route_closed_layers] {
     set_global_routing_layer_adjustment $layer $adjustment
@@ -171,5 +177,22 @@ if {$overflow > $route_overflow_limit} {
     write_db $build_dir/5_1_grt_overflow.odb
     error "global route left an overflow of $overflow, over the limit of $route_overflow_limit"
 }
-write_guides $build_dir/route.guide
+# straight guides for the AXI4 wires that the router sent round (see port_guides.tcl); the router's own
+# parasitics are gone once guides are read, so this comes after every timing report
+source flow/top/port_guides.tcl
+write_guides $build_dir/route_global.guide
+set spine_edge 0
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[[$inst getMaster] isBlock] && [$box yMin] < [[$block getDieArea] yMax] / 2} {
+        set spine_edge [expr {max($spine_edge, [$box yMax])}]
+    }
+}
+lassign [straighten_port_guides $block $build_dir/route_global.guide $build_dir/route.guide $spine_edge \
+    [ord::microns_to_dbu 10.0]] straightened port_nets
+set report [open $report_dir/global_route_timing.txt a]
+puts $report "\nAXI4 nets across the lower slices: $port_nets, guides straightened for $straightened"
+close $report
+puts "AXI4 nets across the lower slices: $port_nets, guides straightened for $straightened"
+read_guides $build_dir/route.guide
 write_db $build_dir/5_1_grt.odb
