@@ -133,7 +133,7 @@ $(TOP_BUILD)/5_2_route.odb: $(TOP_STAMPS)/route
 	$(call top_run,5_2_route,$(TOP_OPENROAD) flow/top/detail_route.tcl)
 
 # last violations by threshold swaps on the routed database, which keep the routing
-$(TOP_STAMPS)/eco: $(TOP_BUILD)/5_2_route.odb flow/top/eco.tcl flow/common/eco.tcl $(TOP_BACKEND) $(TOP_SDC) $(TOP_SLICE_LIBS)
+$(TOP_STAMPS)/eco: $(TOP_BUILD)/5_2_route.odb flow/top/eco.tcl flow/top/eco_sizing.tcl flow/common/eco.tcl $(TOP_BACKEND) $(TOP_SDC) $(TOP_SLICE_LIBS)
 $(TOP_BUILD)/5_3_eco.odb: $(TOP_STAMPS)/eco
 	$(call top_run,5_3_eco,$(TOP_OPENROAD) flow/top/eco.tcl)
 

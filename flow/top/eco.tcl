@@ -2,6 +2,7 @@ source flow/top/settings.tcl
 source flow/top/backend.tcl
 source flow/common/timing_report.tcl
 source flow/common/eco.tcl
+source flow/top/eco_sizing.tcl
 set_thread_count $threads
 file mkdir $report_dir
 
@@ -44,6 +45,20 @@ set guarded [eco_guard_hold $eco_hold_margin]
 set setup_guarded [eco_guard_setup $eco_hold_setup_guard]
 set swaps [eco_vt_swap $eco_setup_margin $eco_rounds]
 set slews [eco_vt_swap_slew $report_dir/eco_slew.txt]
+
+# drive strength
+# What the swaps leave goes one drive up where a cell's output slew or stage delay shows a wire too long for it
+# (top-exp-16: a NAND2x1 on 15.7 fF at 275 ps of slew on the worst path). Resizing by the resizer on a routed
+# database stopped with a segmentation fault in its first pass, so the cells are sized here by rule.
+set eco_size_rounds 3
+set eco_size_paths 2000
+set eco_size_slew_trigger 90.0
+set eco_size_delay_trigger 150.0
+set sized [eco_size_setup $report_dir/eco_sizing.txt $eco_size_rounds $eco_size_paths \
+    $eco_size_slew_trigger $eco_size_delay_trigger $place_dont_use]
+set slew_sized [eco_size_slew $report_dir/eco_slew_sizing.txt $eco_size_rounds $place_dont_use]
+set sized [lsort -unique [concat $sized $slew_sized]]
+
 set hold_swaps [eco_vt_swap_hold $eco_hold_target $eco_rounds]
 
 timing_summary "after the ECO" $report_dir/eco_timing.txt a
@@ -51,7 +66,33 @@ set report [open $report_dir/eco_timing.txt a]
 puts $report "\ncells swapped for setup [llength $swaps], for slew [llength $slews], to RVT for hold [llength $hold_swaps]"
 puts $report "cells kept from swaps for under $eco_hold_margin ps of hold slack: $guarded"
 puts $report "cells kept from hold swaps for under $eco_hold_setup_guard ps of setup slack: $setup_guarded"
+puts $report "cells one drive up: [llength $sized]"
 close $report
+
+# legalize and reroute the sized cells
+# Every other cell is locked, so only the sized cells move, and only their nets lose their wiring.
+set markers 0
+if {[llength $sized] > 0} {
+    set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+    foreach {layer adjustment} $route_adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+    global_route -start_incremental
+    pad_clamp_gates
+    set nets [eco_legalize $sized $detail_max_displacement]
+    foreach net $nets {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental -allow_congestion
+    global_connect
+    check_placement -verbose
+    set markers [eco_detail_route $report_dir/eco_route_drc.rpt 4]
+    set report [open $report_dir/eco_timing.txt a]
+    puts $report "nets rerouted: [llength $nets], markers after the ECO route: $markers"
+    close $report
+}
 exec cat $report_dir/eco_timing.txt >@ stdout
 
 write_db $build_dir/5_3_eco.odb
