@@ -1012,7 +1012,13 @@ in the lower third. The AXI4 ports take the south edge on M7, port 0 under ``u_s
 reach the spine on M7 over the slices. Their pins stand on every third M7 track outside the strap columns
 of the slice grids, spread evenly over the port's stretch, since the global router counts four M7 tracks
 in each of its 0.57 um cells over a slice, where M7 is the only layer left. The spine grid stops at the
-lower slices' south edge below M8, so no M7 piece of it stands between the pins.
+lower slices' south edge below M8, so no M7 piece of it stands between the pins. At three pins to its four
+tracks a cell the global router still finds a path round the slice cheaper for some of these nets (427 of
+the 1,536 W nets of top-exp-26's tree, through the bottom margin and the gaps between slices), though each
+0.57 um column outside the strap pairs keeps six to nine free M7 tracks across the slice. The global route
+stage therefore rewrites the guides of each such net to a straight path (its cell's stack, a jog on M4 and
+M6 along the cell's row, M7 down the pin's column) before the detailed route, and the ECO stage does the
+same after its reroute.
 The ring, scan, ``test_mode``, ``clk_ring`` and ``rst_ring_n`` pins take the north edge over ``u_slice0``
 and ``u_slice1``. Stream 2 crosses the whole die and gets its second buffer mid-way.
 

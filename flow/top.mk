@@ -13,7 +13,7 @@ TOP_RTL := $(sort $(wildcard rtl/top/*.sv)) rtl/common/ptc_clkgate.sv rtl/slice/
 TOP_SETTINGS := flow/top/settings.tcl flow/common/libraries.tcl
 TOP_SDC := constraints/ptc_top.func.sdc constraints/ptc_top.codec_off.sdc constraints/ptc_top.shift.sdc
 TOP_BACKEND := $(TOP_SETTINGS) flow/top/backend.tcl flow/top/read_libraries.tcl flow/common/timing_report.tcl \
-	flow/common/vt_share.tcl flow/common/repair.tcl
+	flow/common/vt_share.tcl
 TOP_PLATFORM := $(FLOW_HOME)/platforms/asap7
 TOP_LEFS := $(TOP_PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R,$(TOP_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(TOP_SLICE_LEF)
@@ -133,7 +133,7 @@ $(TOP_BUILD)/5_2_route.odb: $(TOP_STAMPS)/route
 	$(call top_run,5_2_route,$(TOP_OPENROAD) flow/top/detail_route.tcl)
 
 # last violations by threshold swaps on the routed database, which keep the routing
-$(TOP_STAMPS)/eco: $(TOP_BUILD)/5_2_route.odb flow/top/eco.tcl flow/top/eco_sizing.tcl flow/common/eco.tcl $(TOP_BACKEND) $(TOP_SDC) $(TOP_SLICE_LIBS)
+$(TOP_STAMPS)/eco: $(TOP_BUILD)/5_2_route.odb flow/top/eco.tcl flow/top/eco_sizing.tcl flow/top/port_guides.tcl flow/common/eco.tcl $(TOP_BACKEND) $(TOP_SDC) $(TOP_SLICE_LIBS)
 $(TOP_BUILD)/5_3_eco.odb: $(TOP_STAMPS)/eco
 	$(call top_run,5_3_eco,$(TOP_OPENROAD) flow/top/eco.tcl)
 

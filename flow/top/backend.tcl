@@ -102,13 +102,6 @@ set route_adjustments {M2 0.2 M3 0.1 M4 0.0 M5 0.05 M6 0.0 M7 0.0}
 set global_route_top_layer M8
 set global_route_closed_layers {M8 1.0}
 set route_congestion_iterations 10
-# Cells are legalized with this many free sites on each side from the global route on. The markers that
-# top-route-6 left after its fourth pass stood where the cells were dense: 54, 122, 98 and 265 markers in each
-# 5 um bin at 70, 80, 90 and 100% cell area, against 15 or fewer below 60%, and 16,000 of its 24,182 listed
-# markers lay in the 166 bins at 70% or more (the W lanes, their repeaters and the tree's cells at y = 140 to
-# 155 um). Legalizing top-exp-26's routed placement with two sites left 33 such bins and two at 90%, for 3% more
-# wire length, against one site (75 bins) and three (106 bins, 5% more wire length).
-set route_padding_sites 2
 set route_overflow_limit 100
 
 # fill

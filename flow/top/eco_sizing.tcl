@@ -173,3 +173,60 @@ proc eco_size_slew {report_file rounds dont_use} {
     }
     return [dict keys $sized]
 }
+
+# Hold buffers by rule: each endpoint under TARGET ps of hold slack at the fast corner gets a delay cell in front of
+# its pin, the smallest of CELLS (listed small to large, with their delay at the fast corner in ps) that covers the
+# shortfall, in rounds. An endpoint whose setup slack at the slow corner is under GUARD times that delay is left and
+# listed. Each round reads every endpoint's slacks before it inserts anything, since an edit frees the timer's
+# path ends. The resizer's own hold repair stopped with EST-0104 on top-exp-26's database. Returns the added cells.
+proc eco_hold_buffers {report_file target cells guard rounds} {
+    set added {}
+    set report [open $report_file w]
+    set index 0
+    for {set round 0} {$round < $rounds} {incr round} {
+        set ends {}
+        foreach end [find_timing_paths -path_delay min -corner fast -group_path_count 5000 -endpoint_path_count 1 \
+                -slack_max $target] {
+            lappend ends [list [$end pin] [get_property $end slack]]
+        }
+        set chosen {}
+        foreach end $ends {
+            lassign $end pin hold_slack
+            set name [get_full_name $pin]
+            set iterm [sta::sta_to_db_pin $pin]
+            if {$iterm eq "NULL" || $iterm eq ""} {
+                puts $report "round $round: $name is a port, left"
+                continue
+            }
+            set need [expr {$target - $hold_slack}]
+            foreach {cell delay} $cells {
+                set choice $cell
+                set chosen_delay $delay
+                if {$delay >= $need} break
+            }
+            set setup [lindex [find_timing_paths -path_delay max -corner slow -to $pin -group_path_count 1] 0]
+            set setup_slack [expr {$setup eq "" ? 1e9 : [get_property $setup slack]}]
+            if {$setup_slack < $guard * $chosen_delay} {
+                puts $report [format "round %d: %s hold %.1f ps, setup %.1f ps, left" $round $name $hold_slack \
+                    $setup_slack]
+                continue
+            }
+            puts $report [format "round %d: %s hold %.1f ps, setup %.1f ps, %s" $round $name $hold_slack \
+                $setup_slack $choice]
+            lappend chosen [list $pin $iterm $choice]
+        }
+        foreach item $chosen {
+            lassign $item pin iterm choice
+            lassign [$iterm getAvgXY] found x y
+            insert_buffer -buffer_cell [lindex [get_lib_cells */$choice] 0] -load_pins $pin \
+                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+                -buffer_name eco_hold_$index -net_name eco_hold_net_$index
+            lappend added eco_hold_$index
+            incr index
+        }
+        puts "hold buffer round $round: [llength $ends] endpoints under $target ps, [llength $chosen] buffers"
+        if {[llength $chosen] == 0} break
+    }
+    close $report
+    return $added
+}

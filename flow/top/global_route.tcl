@@ -27,12 +27,6 @@ foreach net [$block getNets] {
     }
 }
 
-# cells spread for the detailed router, before the route
-set_placement_padding -global -left $route_padding_sites -right $route_padding_sites
-pad_clamp_gates
-detailed_placement -max_displacement $detail_max_displacement
-check_placement -verbose
-
 # routing resources
 foreach {layer adjustment} [concat $route_adjustments $global_route_closed_layers] {
     set_global_routing_layer_adjustment $layer $adjustment
