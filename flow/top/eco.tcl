@@ -69,10 +69,20 @@ set hold_swaps [eco_vt_swap_hold $eco_hold_target $eco_rounds]
 # at SS. An endpoint takes one only with 2.5 times its fast delay of setup slack.
 set eco_hold_cells {HB1xp67_ASAP7_75t_R 17 HB2xp67_ASAP7_75t_R 26 HB3xp67_ASAP7_75t_R 32 HB4xp67_ASAP7_75t_R 41}
 set eco_hold_buffer_guard 2.5
+# The added cells are found by name against the cells before, since the buffer command may change the name given.
+set existing [dict create]
+foreach inst [$block getInsts] {
+    dict set existing [$inst getName] 1
+}
 unset_dont_use $hold_cells
-set added [eco_hold_buffers $report_dir/eco_hold_buffers.txt $eco_hold_target $eco_hold_cells \
-    $eco_hold_buffer_guard 4]
+eco_hold_buffers $report_dir/eco_hold_buffers.txt $eco_hold_target $eco_hold_cells $eco_hold_buffer_guard 4
 set_dont_use $hold_cells
+set added {}
+foreach inst [$block getInsts] {
+    if {![dict exists $existing [$inst getName]]} {
+        lappend added [$inst getName]
+    }
+}
 
 timing_summary "after the ECO" $report_dir/eco_timing.txt a
 set report [open $report_dir/eco_timing.txt a]
