@@ -479,3 +479,23 @@ standard-cell area without the SRAMs. The record of each run is in the file name
      - 25,451 after pass 3
      - 63,108 cells
      - top_route_6.rst
+   * - top-exp-27
+     - ptc_top
+     - global route (top-exp-26's tree, two free sites a side, straight AXI4 guides)
+     - -210.0
+     - -27.1
+     - -19.5
+     - 348 (3 in the report)
+     - not run
+     - 63,108 cells
+     - top_exp_27.rst
+   * - top-exp-28
+     - ptc_top
+     - global route (free sites from the tree stage on)
+     - -223.6
+     - -23.8
+     - -27.0
+     - 1 in the report
+     - not run
+     - 63,109 cells
+     - top_exp_27.rst
