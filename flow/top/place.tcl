@@ -375,7 +375,10 @@ dict for {name group} $lane_regions {
     set ys [lmap inst $insts { lindex [$inst getLocation] 1 }]
     # An input stage's band is filled by rank in x and in y, since a few select buffers that the placer put near
     # the slices stretched the stage's span and squeezed the rest into the band's western 20 um at 0.8 to 0.96.
-    if {[string match *_input $name]} {
+    # The W lanes are filled the same way: drawn in by their placed span, a lane kept the placer's clumps, 5 um
+    # columns of entry registers at 90 to 113% beside empty ones (top-exp-26, x = 100 to 200 um), and the 117
+    # bins at 70% or more after placement held most of top-route-6's markers.
+    if {[string match *_input $name] || [string match *_lane_* $name]} {
         set xs [rank_positions $xs]
         set ys [rank_positions $ys]
     }
