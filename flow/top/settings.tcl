@@ -102,7 +102,7 @@ set place_repair_passes 10
 set scan_enable_bin 40.0
 # W lanes and the stream 2 leg fenced at the spine's south edge: share of a region that its cells fill, and the
 # buffer that sizes the room left for each pin's port buffer
-set lane_fill 0.5
+set lane_fill 0.35
 # the floorplan check holds every W lane register and AXI4 port buffer this near the spine's south edge (um)
 set lane_reach 30.0
 set lane_min_rows 8
