@@ -495,7 +495,47 @@ standard-cell area without the SRAMs. The record of each run is in the file name
      - -223.6
      - -23.8
      - -27.0
-     - 1 in the report
+     - 468 (1 in the report)
      - not run
      - 63,109 cells
      - top_exp_27.rst
+   * - top-exp-29
+     - ptc_top
+     - global route (W lanes filled by rank)
+     - -167.5
+     - -13.1
+     - -42.0
+     - 0
+     - not run
+     - 63,580 cells
+     - top_exp_29.rst
+   * - top-exp-30
+     - ptc_top
+     - global route (W lanes filled by rank at 0.35)
+     - -139.8
+     - -13.7
+     - -31.9
+     - 75 (2 in the report)
+     - not run
+     - 63,555 cells
+     - top_exp_29.rst
+   * - top-route-7
+     - ptc_top
+     - detailed route, stopped in pass 0 (top-exp-26, 10 threads)
+     - not read
+     - not read
+     - not read
+     - 176
+     - not reached
+     - 63,108 cells
+     - top_route_7.rst
+   * - top-route-8
+     - ptc_top
+     - detailed route, stopped after pass 3 (top-exp-26, straight AXI4 guides)
+     - not read
+     - not read
+     - not read
+     - 176
+     - 22,857 after pass 3
+     - 63,108 cells
+     - top_route_7.rst

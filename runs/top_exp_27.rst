@@ -201,7 +201,7 @@ stitched database on 4 threads, at low priority beside top-route-8 (tree stage 7
    * - overflow (router's table / congestion report)
      - 176 / 1
      - 348 / 3
-     - 1 in the congestion report
+     - 468 / 1
    * - clamp enables at global route
      - -112.9 ps (35)
      - -210.0 ps (78)
