@@ -951,6 +951,11 @@ above port 0's W lanes. The 33 um between the two bands stay free for stream 2's
 that stream's stage beside the leg. Stream 2's stage is not fenced at the edge, since the leg's
 ``in_ready`` reaches its full flag in the same cycle.
 
+The W lanes are fenced at the spine's south edge above the clamp banks, each over its own pins and as
+tall as a fill of 0.35 needs (60 to 72 rows, 16 to 19 um). Like the input stages, each lane's cells are drawn
+into its region by rank in x and in y after global placement, so that the placer's clumps do not survive
+as 5 um columns of registers at 90% or more of the area; the detailed router's markers follow such bins.
+
 The box follows from the slice's own size, w x h = 173.286 x 134.460 um, with gaps of 10 um between
 slices, margins of 7 um at the west and east edges and 4 um at the south and north edges:
 
