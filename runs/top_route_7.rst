@@ -46,3 +46,54 @@ top-exp-30's global-route database (W lanes filled by rank at 0.35, straight gui
 into the committed detailed-route stage on 14 threads (commit ``72e1cdd`` of branch ``route7lanes35``), with
 the ECO, final and GDS stages queued behind it by a script in the build folder. It was still running when
 this record was written; its result goes into the next record.
+
+ECO stage dry run
+-----------------
+
+The ECO stage (``flow/top/eco.tcl`` with ``flow/top/eco_sizing.tcl``) gained hold cells by rule and, for the
+nets of the cells that it sizes or adds, an incremental global route started after the edits, followed by the
+straight AXI4 guides and a detailed route. No routed revised top exists, so it ran as a copy on top-route-8's
+input (top-exp-26's global-route database with straight guides) with three differences from the stage:
+placement parasitics instead of extraction, the estimate made again before the hold cells, and no detailed
+route. 2 threads, beside top-route-8.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (placement parasitics)
+     - before
+     - after
+   * - setup at SS, worst and total
+     - -69.3 ps, -3.05 ns
+     - -69.3 ps, -5.58 ns
+   * - hold at FF, worst and total
+     - -56.7 ps, -23.1 ns
+     - -30.7 ps, -0.36 ns
+   * - cells swapped to LVT for setup / to RVT for hold
+     - 
+     - 483 / 243
+   * - cells one drive up
+     - 
+     - 0
+   * - hold cells added (two rounds)
+     - 
+     - 2,283 and 214
+   * - nets given new guides
+     - 
+     - 4,049
+
+What the dry run found in the stage and what was changed:
+
+- The resizer's hold repair (``repair_timing -hold``) and ``insert_buffer`` both stopped with EST-0104
+  (inconsistent parasitics state) after the threshold swaps, with the router's incremental mode on or off.
+  The hold cells are now added by rule (``eco_hold_buffers``): each endpoint under 4 ps of hold slack at FF
+  gets the smallest delay cell that covers the shortfall (HB1 to HB4, 17.8 to 41.4 ps at FF and 37.2 to
+  84.8 ps at SS, measured in place of one of top-exp-26's hold cells), unless its setup slack at SS is under
+  2.5 times that delay. In the dry run the estimate was made again before this step; whether the stage,
+  which reads extracted parasitics and makes no estimate, needs the same is not yet known.
+- Reading a path end after an edit crashed the timer (signal 11 in ``sta::Properties::getProperty``): each
+  round now reads every endpoint's slacks before it inserts anything.
+- The buffer command may rename the cell it is given, so the added cells are found against the cells
+  before.
+- Hold is left at -30.7 ps: the endpoints left are those without setup room for a cell and output ports.
+  Setup total grew by 2.5 ns from the hold cells; the worst setup path did not change.

@@ -17,20 +17,20 @@ pins on the north edge.
 
 ![ptc_top placed](doc/images/ptc_top.png)
 
-The placed top of the revised RTL (run top-exp-26, drawn by `make top-picture`): the AXI4 pins spread
+The placed top of the revised RTL (run top-exp-30, drawn by `make top-picture`): the AXI4 pins spread
 along the whole south edge on every third M7 track, the W lanes of the three ports fenced in a row along
-the spine's south edge above their pins, the clamp banks along the slice edges, the input stages of
-streams 0 and 1 in bands at the west edge along the in_data pins of slices 0 and 2, and the stream 2 leg
-over the in_data pins of slice 4 under the notch.
+the spine's south edge above their pins and filled by rank at 0.35, the clamp banks along the slice
+edges, the input stages of streams 0 and 1 in bands at the west edge along the in_data pins of slices 0
+and 2, and the stream 2 leg over the in_data pins of slice 4 under the notch.
 
 **Status: the slice is signed off; the top is not, so the design is not signed off.** The slice of the
 current commit passed `signoff run signoff/ptc_slice.toml` (SIGNOFF PASS, run slice-route-7, built on
 commit `64551e0` and recorded with `--record` on commit `226f34d`; the flow and RTL of the slice have
 not changed since, apart from its views' make rule). The top's RTL, flow and checks were revised for
-timing closure: the revised top was built to global route only (experiments top-exp-7 to top-exp-13),
-where two of its five failing path classes are gone and the routing overflow in the spine under the notch
-holds the rest (design review, finding F1). The latest routed top is
-top-route-4, built on the earlier RTL, which failed sign-off. `make signoff` has not been run on this
+timing closure: the revised top was built to global route (experiments top-exp-7 to top-exp-30), and five
+detailed routes of it were started (top-route-5 to -9); none has ended, so no routed database of the
+revised top exists on this commit. The latest routed top is top-route-4, built on the earlier RTL, which
+failed sign-off. `make signoff` has not been run on this
 commit. Every sign-off miss stands in `signoff/pending` with its figure. RTL freeze is declared at commit
 `9b6f986`: later RTL changes need a reason from a report, a review or a failing test, and the top's
 changes since carry top-route-4's report and the design review as theirs.
@@ -45,12 +45,12 @@ parasitics. Figures that rest on the SRAMs' typical-only models are estimates.
 |---|---|---|---|
 | core clock, slice | 0.943 ns | setup slack +1.1 ps, hold slack +4.2 ps, 42,220 endpoints | slice-route-7, sign-off |
 | core clock, top | 0.943 ns | setup -517 ps at SS (6,055 of 24,376 endpoints), hold -36 ps at FF; missed | top-route-4, sign-off (earlier RTL) |
-| core clock, revised top | 0.943 ns | with ideal clocks at placement, worst setup -16.5 ps; after the tree's repair -47.2 ps, hold +1.5 ps at FF; at global route setup -122 ps (-180 ps after the stage's reroute), hold -29 ps at FF; missed | top-exp-26 |
+| core clock, revised top | 0.943 ns | with ideal clocks at placement, worst setup -4.4 ps; after the tree's repair -47.1 ps, hold -2.6 ps at FF; at global route setup -118 ps (-140 ps after the stage's reroute, on the router's own AXI4 wires), hold -32 ps at FF; missed | top-exp-30 |
 | tile rate (`tile_interval_ratio`) | at most 1.0 at both levels | 1.0 at both levels: 8.000 cycles a tile at P = 8 | slice-route-7, sign-off; top bench, workload run |
 | latency, last row in to last beat out | at most 20 cycles | 18 on the workload, 20 worst, which is the derived worst case (specification, Latency) | slice bench, all runs; worst case in `+test=headers` |
 | raw tiles at the AXI4 ports | stated | 8.062 cycles a tile a slice, no gap inside a burst with `wready` high | top bench, raw run, on the revised RTL |
 | slice size | planned 56,000 cells, sign-off allows 1.5 times | 50,173 synthesized (44,638 counted by sign-off's size check), 58,794 placed | slice-route-7, sign-off |
-| top size | planned 34,000 cells, sign-off allows 1.5 times | 40,275 synthesized on the revised RTL, 63,108 after the tree | `make top-synth`; top-exp-26 |
+| top size | planned 34,000 cells, sign-off allows 1.5 times | 40,275 synthesized on the revised RTL, 63,555 at global route | `make top-synth`; top-exp-30 |
 | slice outline (`die_area_um2`) | at most 23,800 um2 | 23,188 um2 (172.8 x 134.19 um) | slice-route-7, sign-off goals |
 | top outline (`die_area_um2`) | at most 276,000 um2 | 269,671 um2 (735.48 x 366.66 um, the L's bounding box), not yet judged by sign-off | top-exp-7, floorplan |
 | channels between slices | at most 12 um | 10.0 to 10.1 um | top-route-2, `make check-floorplan-top` |
@@ -112,38 +112,38 @@ proof also needs SymbiYosys (`sby`) with ABC.
 The design is not signed off. Each item below is a miss, a step not run or a weakness. Each sign-off miss
 stands in `signoff/pending` with its figure.
 
-- Top timing. The revised top was judged by path class at placement and global route (top-exp-7 to
-  top-exp-13, `runs/top_exp_7.rst` to `runs/top_exp_13.rst`). With ideal clocks the placement of
-  top-exp-8 meets setup within 0.3 ps in every class, and the core reset class and the class of ports and
-  slice outputs into clock-gate enables have no failing endpoint at global route. The H-tree (top-exp-9)
-  holds the registers within about 130 ps of each other at SS. From top-exp-10 on, the AXI4 pins stand on
-  every third M7 track, which lets the W wires cross the slices straight on M7 when routed alone. The
-  global route of the whole top was limited by the spine under the notch (design review, finding F1)
-  until the stream 2 leg moved over `u_slice4`'s in_data pins (top-exp-16): the overflow fell from 7,718
-  to 174, and setup at global route from -380 to -295 ps (677 endpoints), hold at FF from -69 to -22 ps.
-  The worst class is now `u_steer1`'s input stage into `u_slice3`'s in_data (-295 ps), then the
-  compositor inputs of stream 1 (-210 ps) and the W outputs (-135 ps). The tree stage meets the clock
-  targets but for one clock pin at 86.6 ps, and the global route spreads the registers again (52 beyond
-  5% of the period). The floorplan check misses one item (92.8% of a 5 um window under `u_slice1`'s
-  pins, where the clamp gates grew to four-drive sizes under the flow's slew limit on every pin; without
-  the limit it passes, and placement setup is 38 ps worse, top-exp-15).
-- Top routing. The detailed route of top-exp-16 (top-route-5, `runs/top_route_5.rst`) left 69,776
-  markers after two passes, half of the listed ones in a corner at the west edge where stream 1's input
-  stage, its hold cells and port 0's first W lane shared the bottom of the spine, and was stopped. The
-  input stages of streams 0 and 1 now stand in fenced bands along their nearer slice's in_data pins,
-  with the rows between them left to stream 2's inputs (top-exp-21 to -26, `runs/top_exp_21.rst`):
-  global route overflow 176, setup -122 ps against -295 ps at global route, compositor inputs -28 ps
-  against -210 ps. Its detailed route (top-route-6, `runs/top_route_6.rst`) left 86,655, 46,740, 44,502
-  and 25,451 markers after passes 0 to 3, with the west corner down to a sixth of the listed markers; the
-  rest stand along the spine's south edge, where the lower slices' outputs rise through their clamp
-  banks into the W lanes. The route was stopped before its end, so no routed database of the revised
-  top exists. Thinning that strip (room between the clamp banks and the lanes, lanes over more rows) is
-  the next change, and 437 of the 1,536 W nets still detour below the spine in the global route, with
-  the cause not yet found.
+- Top timing. The revised top is judged by path class at placement and global route
+  (`runs/top_exp_7.rst` to `runs/top_exp_29.rst`). On top-exp-30 the core reset class and the class of
+  ports and slice outputs into clock-gate enables have no failing endpoint; at global route the W outputs
+  read -140 ps (191 endpoints) on the router's own wires, which went round the lower slices for 747 of the
+  1,920 AXI4 nets and which the detailed router no longer gets (straight guides, below), the other class
+  -118 ps (188), the clamp enables -67 ps (25) and the compositor inputs -44 ps (6); hold -32 ps at FF.
+  The global route stage's own repair and clock balance stay off: they stopped with EST-0104 and EST-0005
+  or aborted in the ECO commit (top-exp-16). The floorplan check misses one item (92.8% of a 5 um window
+  under `u_slice1`'s pins, where the clamp gates grew to four-drive sizes under the flow's slew limit on
+  every pin; without the limit it passes, and placement setup is 38 ps worse, top-exp-15).
+- Top routing. No detailed route of the revised top has ended. top-route-5 and -6 (`runs/top_route_5.rst`,
+  `runs/top_route_6.rst`) left 69,776 markers after two passes and 25,451 after four; top-route-8
+  (`runs/top_route_7.rst`) left 22,857 after four with straight AXI4 guides and was stopped. Two causes
+  were found (`runs/top_exp_27.rst`, `runs/top_exp_29.rst`): the global router, which counts four M7
+  tracks a cell over a slice against three pins, sent a third of the AXI4 wires round the slices
+  (`axi0_wdata[357]`, the worst W output, 45 um aside and up a slice gap), so the global route stage now
+  rewrites those nets' guides straight down their pin's column; and the markers stand in bins of 70% cell
+  area or more (54 to 265 a bin against 15 or fewer under 60%), which the W lanes made by keeping the
+  global placer's clumps, so the lanes are now filled by rank at 0.35 (bins at 80% or more after global
+  route 99 to 46). Legalizing with free sites round every cell thinned the bins too but cost the clamp
+  enables 60 to 97 ps (top-exp-27, -28), and is not kept. top-route-9 routes top-exp-30 and was still
+  running at this commit, with the ECO, final and GDS stages queued behind it; its result is not part of
+  this commit.
+- Top ECO. The ECO stage now sizes by rule, adds hold cells by rule (the resizer's hold repair stopped with
+  EST-0104 on a global-route database) and reroutes the moved cells' nets with straight AXI4 guides. It has
+  run only as a dry run on top-exp-26's global-route database with placement parasitics and without its
+  detailed route (2,497 hold cells, hold at FF -56.7 to -30.7 ps; `runs/top_route_7.rst`), never on a
+  routed top.
 - Top sign-off: the latest routed top is top-route-4, on the earlier RTL, with SIGNOFF FAIL (setup
   -517 ps at SS, output setup -361 ps, hold -36 ps at FF, 2,213 slew pins, clocks, 716 shorts from a
   detailed route stopped after two passes, routing, drc, levels and record; `runs/top_route_4.rst`).
-  The detailed route of the revised top did not end (above), and the scripted ECO stage has not run on
+  The detailed route of the revised top has not ended (above), and the scripted ECO stage has not run on
   a routed top.
 - The top has not been built on the views of the signed-off slice (slice-route-7) to the end, so its
   levels check, the flat timing with slice-port skew, the scan flush and the acceptance run of the final
