@@ -96,4 +96,5 @@ What the dry run found in the stage and what was changed:
 - The buffer command may rename the cell it is given, so the added cells are found against the cells
   before.
 - Hold is left at -30.7 ps: the endpoints left are those without setup room for a cell and output ports.
-  Setup total grew by 2.5 ns from the hold cells; the worst setup path did not change.
+  Setup total went from -3.05 to -5.58 ns over the whole dry run (the hold swaps and cells against the
+  setup swaps; not split further); the worst setup path did not change.
