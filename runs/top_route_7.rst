@@ -45,7 +45,9 @@ top-route-9: detailed route of top-exp-30
 top-exp-30's global-route database (W lanes filled by rank at 0.35, straight guides from the stage itself) went
 into the committed detailed-route stage on 14 threads (commit ``72e1cdd`` of branch ``route7lanes35``), with
 the ECO, final and GDS stages queued behind it by a script in the build folder. It was still running when
-this record was written; its result goes into the next record.
+this record was written; its result goes into the next record. Its pass 0 left 69,833 markers in 25.4 minutes
+(top-route-8: 84,858 in 34.4 minutes), and its pass 1 stood at 54,711 markers at 40% of the pass against
+67,035 for top-route-8 at the same point.
 
 ECO stage dry run
 -----------------
