@@ -539,3 +539,13 @@ standard-cell area without the SRAMs. The record of each run is in the file name
      - 22,857 after pass 3
      - 63,108 cells
      - top_route_7.rst
+   * - top-route-9
+     - ptc_top
+     - detailed route, running at this commit (top-exp-30)
+     - not read
+     - not read
+     - not read
+     - 75 (2 in the report)
+     - 18,968 after pass 3
+     - 63,555 cells
+     - top_route_7.rst

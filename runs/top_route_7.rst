@@ -1,5 +1,5 @@
-top-route-7 and top-route-8: detailed routes of top-exp-26
-=========================================================
+top-route-7 to -9: detailed routes of top-exp-26 and top-exp-30
+===============================================================
 
 top-route-7 routed top-exp-26's global-route database unchanged on 10 threads (``DRT_THREADS=10``, commit
 ``59c8cb1``), so that placement runs could share the machine. It was stopped 22 minutes into its pass 0
@@ -45,9 +45,52 @@ top-route-9: detailed route of top-exp-30
 top-exp-30's global-route database (W lanes filled by rank at 0.35, straight guides from the stage itself) went
 into the committed detailed-route stage on 14 threads (commit ``72e1cdd`` of branch ``route7lanes35``), with
 the ECO, final and GDS stages queued behind it by a script in the build folder. It was still running when
-this record was written; its result goes into the next record. Its pass 0 left 69,833 markers in 25.4 minutes
-(top-route-8: 84,858 in 34.4 minutes), and its pass 1 stood at 54,711 markers at 40% of the pass against
-67,035 for top-route-8 at the same point.
+this record was written; its end goes into the next record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - top-route-6 (top-exp-26)
+     - top-route-8 (top-exp-26, straight guides)
+     - top-route-9 (top-exp-30)
+   * - 0
+     - 86,655 markers, 31.3 minutes
+     - 84,858, 34.4 minutes
+     - 69,833, 25.4 minutes
+   * - 1
+     - 46,740, 43.4 minutes
+     - 45,096, 38.4 minutes
+     - 34,490, 33.1 minutes
+   * - 2
+     - 44,502, 24.2 minutes
+     - 41,855, 23.7 minutes
+     - 32,373, 16.9 minutes
+   * - 3
+     - 25,451, 49.9 minutes
+     - 22,857, 43.8 minutes
+     - 18,968, 31.4 minutes
+
+After pass 3 the report lists all 18,968 markers, and they stand in three places:
+
+.. list-table::
+   :header-rows: 1
+
+   * - place
+     - markers
+   * - x = 500 to 550 um, y = 140 to 160 um: port 2's lanes over ``u_slice4``'s out_data pins, next to the gap
+       to ``u_slice5`` and under the stream 2 leg
+     - 8,042 in the 50 um column
+   * - x = 200 to 260 um, y = 160 to 180 um: spine logic pushed above the taller lanes (ring shift registers,
+       ``u_axi1``'s control lane, nets of ``u_slice3``'s outputs), bins at 78 to 101% after global route
+     - 2,984 in the 20 um bin at (240, 160)
+   * - the west corner, x = 0 to 20 um, y = 200 to 220 um (stream 0's band and pins)
+     - 2,194
+   * - x = 300 to 500 um and 550 to 735 um together
+     - about 440
+
+The strip above ``u_slice2`` and ``u_slice3`` (x = 100 to 200 um), which held 8,275 of top-route-6's markers
+after its pass 3, holds 1,415. The three places left are the next placement's targets.
 
 ECO stage dry run
 -----------------
