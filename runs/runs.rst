@@ -546,6 +546,6 @@ standard-cell area without the SRAMs. The record of each run is in the file name
      - not read
      - not read
      - 75 (2 in the report)
-     - 18,968 after pass 3
+     - 15,911 after pass 4
      - 63,555 cells
      - top_route_7.rst

@@ -90,7 +90,9 @@ After pass 3 the report lists all 18,968 markers, and they stand in three places
      - about 440
 
 The strip above ``u_slice2`` and ``u_slice3`` (x = 100 to 200 um), which held 8,275 of top-route-6's markers
-after its pass 3, holds 1,415. The three places left are the next placement's targets.
+after its pass 3, holds 1,415. Pass 4 took 16% off (15,911), but the column at x = 500 to 550 um went only
+from 8,042 to 7,213, so the route is converging slowly where it is left. The three places are the next
+placement's targets.
 
 ECO stage dry run
 -----------------

@@ -133,11 +133,12 @@ stands in `signoff/pending` with its figure.
   global placer's clumps, so the lanes are now filled by rank at 0.35 (bins at 80% or more after global
   route 99 to 46). Legalizing with free sites round every cell thinned the bins too but cost the clamp
   enables 60 to 97 ps (top-exp-27, -28), and is not kept. top-route-9 routes top-exp-30: 69,833, 34,490,
-  32,373 and 18,968 markers after passes 0 to 3 (top-route-6: 86,655, 46,740, 44,502, 25,451), in 107
-  minutes against 149. Its markers after pass 3 stand in three places: port 2's lanes next to the gap
+  32,373, 18,968 and 15,911 markers after passes 0 to 4 (top-route-6: 86,655, 46,740, 44,502, 25,451
+  after passes 0 to 3, in 149 minutes against 107). Its markers after pass 3 stand in three places: port 2's lanes next to the gap
   between `u_slice4` and `u_slice5` (8,042), spine logic pushed above the taller lanes at x = 200 to
   260 um (2,984) and the west corner (2,194). It was still running at this commit, with the ECO, final and
-  GDS stages queued behind it; its result is not part of this commit.
+  GDS stages queued behind it; its result is not part of this commit. Port 2's corner went only from 8,042
+  to 7,213 markers in pass 4, so it converges slowly there.
 - Top ECO. The ECO stage now sizes by rule, adds hold cells by rule (the resizer's hold repair stopped with
   EST-0104 on a global-route database) and reroutes the moved cells' nets with straight AXI4 guides. It has
   run only as a dry run on top-exp-26's global-route database with placement parasitics and without its
