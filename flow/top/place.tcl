@@ -317,6 +317,87 @@ proc adopt_new_cells {} {
     puts "new cells adopted by their regions: $adopted"
 }
 
+# Cells that stand inside a fence other than their own, or over a slice, are spread beside the nearer edge of
+# what they stand in, in 5 um columns at displaced_fill, nearest first, before legalization would pack them there.
+proc spread_displaced_cells {} {
+    global displaced_fill displaced_column row_height site_width core
+    set block [ord::get_db_block]
+    set obstacles {}
+    foreach group [$block getGroups] {
+        set box [lindex [[$group getRegion] getBoundaries] 0]
+        lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    set column [expr {int([ord::microns_to_dbu $displaced_column])}]
+    set queues [dict create]
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$inst getGroup] ne "NULL" || [$inst getPlacementStatus] ne "PLACED"} continue
+        if {[$master getType] in {CORE_WELLTAP ENDCAP}} continue
+        lassign [$inst getLocation] x y
+        set height [$master getHeight]
+        set centre [expr {$x + [$master getWidth] / 2}]
+        set inside 0
+        foreach obstacle $obstacles {
+            lassign $obstacle west south east north
+            if {$centre >= $west && $centre < $east && $y + $height > $south && $y < $north} { set inside 1; break }
+        }
+        if {!$inside} continue
+        # first free row above and below, across stacked obstacles
+        set up $y
+        set down $y
+        set moved 1
+        while {$moved} {
+            set moved 0
+            foreach obstacle $obstacles {
+                lassign $obstacle west south east north
+                if {$centre < $west || $centre >= $east} continue
+                if {$up + $height > $south && $up < $north} { set up $north; set moved 1 }
+                if {$down + $height > $south && $down < $north} { set down [expr {$south - $height}]; set moved 1 }
+            }
+        }
+        if {$up + $height > [$core yMax]} { set up "" }
+        if {$down < [$core yMin]} { set down "" }
+        if {$up eq "" && $down eq ""} continue
+        if {$down eq "" || ($up ne "" && $up - $y <= $y - $down)} {
+            set key [list [expr {int(($centre - [$core xMin]) / $column)}] up $up]
+            set distance [expr {$up - $y}]
+        } else {
+            set key [list [expr {int(($centre - [$core xMin]) / $column)}] down [expr {$down + $height}]]
+            set distance [expr {$y - $down}]
+        }
+        dict lappend queues $key [list $distance $inst]
+    }
+    set spread 0
+    set slot [expr {double($column) * $displaced_fill}]
+    dict for {key queue} $queues {
+        lassign $key index direction edge
+        set used 0.0
+        foreach entry [lsort -integer -index 0 $queue] {
+            set inst [lindex $entry 1]
+            set master [$inst getMaster]
+            set row [expr {int($used / $slot)}]
+            set offset [expr {fmod($used, $slot) / $displaced_fill}]
+            set x [expr {[$core xMin] + $index * $column + round($offset / $site_width) * $site_width}]
+            set x [expr {min($x, [$core xMax] - [$master getWidth])}]
+            if {$direction eq "up"} {
+                set y [expr {$edge + $row * $row_height}]
+            } else {
+                set y [expr {$edge - ($row + 1) * $row_height}]
+            }
+            $inst setLocation $x $y
+            set used [expr {$used + [$master getWidth]}]
+            incr spread
+        }
+    }
+    puts "displaced cells spread beside their obstacles: $spread"
+}
+
 # scan enable
 # scan_en reaches every scan flop, and a Steiner tree of 10,000 pins stalls the electrical repair, so its loads
 # are first split by script among one buffer for each square of the placement.
@@ -342,7 +423,17 @@ dict for {square pins} $enable_loads {
 }
 puts "scan enable: $count buffers"
 
+# The timing-driven placement runs with a hard blockage over each fence that the groups are drawn into below, so
+# that it spreads the other logic outside them at its density. Without them it put logic where the lanes then
+# stand, and legalization pushed it out into rows above the lanes at 90 to 101% (port 1's and port 2's address
+# registers at x = 240 and 500 um on top-exp-30, 2,702 and 7,077 of top-route-9's markers after pass 4). The
+# groups' own cells are drawn in by rank, so where the placer puts them outside matters only for their order.
+set fence_blockages {}
+dict for {name fence} $lane_fences {
+    lappend fence_blockages [odb::dbBlockage_create $block {*}[lindex $fence 0]]
+}
 global_placement -timing_driven -density $place_density
+foreach blockage $fence_blockages { odb::dbBlockage_destroy $blockage }
 
 # rank of each value in the list, as a list in the same order
 proc rank_positions {values} {
@@ -485,16 +576,41 @@ foreach bterm [$block getBTerms] {
 }
 puts "port buffers over their pins: $aligned"
 
+# west port buffers along their rows
+set west_buffers {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [[$bterm getBBox] xMax] > [$core xMin]} continue
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 1} continue
+    set buffer [[lindex $iterms 0] getInst]
+    if {![string match BUF* [[$buffer getMaster] getName]] || [$buffer getGroup] ne "NULL"} continue
+    set box [$bterm getBBox]
+    lappend west_buffers [list [expr {([$box yMin] + [$box yMax]) / 2}] $buffer]
+}
+set used [dict create]
+foreach entry [lsort -integer -index 0 $west_buffers] {
+    lassign $entry y buffer
+    set row [expr {int(($y - [$core yMin]) / $row_height)}]
+    set offset [expr {[dict exists $used $row] ? [dict get $used $row] : 0.0}]
+    set x [expr {[$core xMin] + round($offset / $site_width) * $site_width}]
+    $buffer setLocation $x [expr {[$core yMin] + $row * $row_height}]
+    dict set used $row [expr {$offset + [[$buffer getMaster] getWidth] / $west_buffer_fill}]
+}
+puts "west port buffers along their rows: [llength $west_buffers]"
+
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 
 # legal placement
 # Legalization moves the repeaters that the repair put over a slice back to the spine, up to 70 um away, which
 # leaves their wires long again. A second repair after it sizes the drivers for where they now stand.
 adopt_new_cells
+spread_displaced_cells
 detailed_placement -max_displacement $detail_max_displacement
 estimate_parasitics -placement
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 adopt_new_cells
+spread_displaced_cells
 detailed_placement -max_displacement $detail_max_displacement
 set fences [lift_fences]
 check_placement -verbose
@@ -505,6 +621,7 @@ write_db $build_dir/3_1_place_repair.odb
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin -max_passes $place_repair_passes
 adopt_new_cells
+spread_displaced_cells
 detailed_placement -max_displacement $detail_max_displacement
 optimize_mirroring
 

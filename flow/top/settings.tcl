@@ -115,6 +115,17 @@ set leg_prefix u_steer2.g_long.u_leg.
 set leg_fill 0.3
 # share of an input stage's band that its cells fill, leaving room for the hold cells and port buffers
 set input_stage_fill 0.35
+# Cells that stand inside a fence that is not theirs, or over a slice, when legalization comes (repeaters that
+# the repair put on a wire along a slice's edge, logic that the global placer left where a fence now stands) are
+# first spread beside that fence at this share of each 5 um column, since legalization alone packed them
+# against its edge: 318 repeaters of the stream 2 leg's bus to u_slice5 in 35 x 5 um above port 2's lanes on
+# top-exp-30, where top-route-9 kept 7,077 of its 15,911 markers after pass 4.
+set displaced_fill 0.25
+set displaced_column 5.0
+# The input buffers of the west edge's pins (1,607 pins, 18 a micron of edge) are laid out along their rows at
+# this share, since at their pins they stood in the first 6 um at 87 to 98% (top-exp-30's west corner, 2,081
+# markers after top-route-9's pass 4).
+set west_buffer_fill 0.3
 # a clamp bank's fence reaches past its slice by this much, for the gates of the outermost pins
 set bank_overhang_sites 20
 set scan_enable_buffer BUFx4_ASAP7_75t_L
