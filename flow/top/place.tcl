@@ -469,9 +469,7 @@ dict for {name group} $lane_regions {
     # The W lanes are filled the same way: drawn in by their placed span, a lane kept the placer's clumps, 5 um
     # columns of entry registers at 90 to 113% beside empty ones (top-exp-26, x = 100 to 200 um), and the 117
     # bins at 70% or more after placement held most of top-route-6's markers.
-    # The stream 2 leg too, since with the fences blocked in the global placement its cells stand round its region
-    # rather than in it, and drawn in by their span they stood at 94 to 102% in eight 5 um bins (top-exp-31).
-    if {[string match *_input $name] || [string match *_lane_* $name] || $name eq "stream2_leg"} {
+    if {[string match *_input $name] || [string match *_lane_* $name]} {
         set xs [rank_positions $xs]
         set ys [rank_positions $ys]
     }
