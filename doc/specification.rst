@@ -956,6 +956,15 @@ tall as a fill of 0.35 needs (60 to 72 rows, 16 to 19 um). Like the input stages
 into its region by rank in x and in y after global placement, so that the placer's clumps do not survive
 as 5 um columns of registers at 90% or more of the area; the detailed router's markers follow such bins.
 
+The timing-driven global placement runs with a hard blockage over each of these fences (lanes, leg and input
+bands), so that it spreads the rest of the spine's logic outside them rather than leaving it where the fences
+then stand. Before each legalization in the placement stage, a cell that stands inside a fence other than its
+own, or over a slice, is set beside the nearer edge of what it stands in, in 5 um columns at a quarter of the
+area: most such cells are repeaters that the electrical repair puts on wires along a slice's port edge (the
+leg's bus to ``u_slice5`` among them), and legalization alone packed them into the first free rows at up to
+101%. The input buffers of the west pins are laid out along their rows from the core's edge at 0.3 of the
+area, since at their pins they filled the first 6 um of the edge.
+
 The box follows from the slice's own size, w x h = 173.286 x 134.460 um, with gaps of 10 um between
 slices, margins of 7 um at the west and east edges and 4 um at the south and north edges:
 

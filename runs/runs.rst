@@ -549,3 +549,33 @@ standard-cell area without the SRAMs. The record of each run is in the file name
      - 15,911 after pass 4
      - 63,555 cells
      - top_route_7.rst
+   * - top-exp-31
+     - ptc_top
+     - global route (fences blocked in global placement, displaced cells spread, west buffers along rows)
+     - -191.5
+     - -12.7
+     - -20.4
+     - 3 (report)
+     - not run
+     - 63,031 cells
+     - top_exp_31.rst
+   * - top-exp-32
+     - ptc_top
+     - global route (top-exp-31 with the leg drawn in by rank)
+     - -157.3
+     - -12.8
+     - -45.5
+     - 7 (report)
+     - not run
+     - 63,013 cells
+     - top_exp_31.rst
+   * - top-route-10
+     - ptc_top
+     - detailed route, running at this commit (top-exp-31, 14 threads, capped at 8 passes)
+     - not read
+     - not read
+     - not read
+     - 3 (report)
+     - 17,013 after pass 1
+     - 63,031 cells
+     - top_exp_31.rst
