@@ -182,6 +182,31 @@ proc eco_size_slew {report_file rounds dont_use} {
 # shortfall, in rounds. An endpoint whose setup slack at the slow corner is under GUARD times that delay is left and
 # listed. Each round reads every endpoint's slacks before it inserts anything, since an edit frees the timer's
 # path ends. The resizer's own hold repair stopped with EST-0104 on top-exp-26's database. Returns the added cells.
+# A buffer in front of one load pin by database edits: the load moves to a new net that the buffer drives, at
+# (x, y) in database units. Supply pins are left to global_connect.
+proc eco_db_buffer {iterm master_name name net_name x y} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $master_name]
+    if {$master eq "NULL"} { error "eco: no master $master_name" }
+    set net [$iterm getNet]
+    set inst [odb::dbInst_create $block $master $name]
+    set load_net [odb::dbNet_create $block $net_name]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    $iterm disconnect
+    $iterm connect $load_net
+    foreach pin [$inst getITerms] {
+        set mterm [$pin getMTerm]
+        if {[$mterm getSigType] in {POWER GROUND}} continue
+        if {[$mterm getIoType] eq "INPUT"} {
+            $pin connect $net
+        } elseif {[$mterm getIoType] eq "OUTPUT"} {
+            $pin connect $load_net
+        }
+    }
+    return $inst
+}
+
 proc eco_hold_buffers {report_file target cells guard rounds} {
     set added {}
     set report [open $report_file w]
@@ -221,9 +246,14 @@ proc eco_hold_buffers {report_file target cells guard rounds} {
         foreach item $chosen {
             lassign $item pin iterm choice
             lassign [$iterm getAvgXY] found x y
-            insert_buffer -buffer_cell [lindex [get_lib_cells */$choice] 0] -load_pins $pin \
-                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-                -buffer_name eco_hold_$index -net_name eco_hold_net_$index
+            # The resizer's command stopped with EST-0104 after the threshold swaps in the dry run; where it
+            # fails, the cell goes in by database edits, which the timer follows.
+            if {[catch {insert_buffer -buffer_cell [lindex [get_lib_cells */$choice] 0] -load_pins $pin \
+                    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+                    -buffer_name eco_hold_$index -net_name eco_hold_net_$index} message]} {
+                puts $report "insert_buffer failed ($message), cell added by database edits"
+                eco_db_buffer $iterm $choice eco_hold_$index eco_hold_net_$index $x $y
+            }
             lappend added eco_hold_$index
             incr index
         }
