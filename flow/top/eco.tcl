@@ -56,10 +56,17 @@ set eco_size_rounds 3
 set eco_size_paths 2000
 set eco_size_slew_trigger 90.0
 set eco_size_delay_trigger 150.0
-set sized [eco_size_setup $report_dir/eco_sizing.txt $eco_size_rounds $eco_size_paths \
-    $eco_size_slew_trigger $eco_size_delay_trigger $place_dont_use]
-set slew_sized [eco_size_slew $report_dir/eco_slew_sizing.txt $eco_size_rounds $place_dont_use]
-set sized [lsort -unique [concat $sized $slew_sized]]
+# ECO_SWAPS_ONLY keeps the routing as it is: threshold swaps only, no sizing and no hold cells, so that nothing
+# is rerouted. On top-route-10 the stage's reroute of 306 moved cells' nets reported over four million markers
+# half-way through its first pass (31 GB), and was stopped.
+set swaps_only [expr {[info exists ::env(ECO_SWAPS_ONLY)] && $::env(ECO_SWAPS_ONLY)}]
+set sized {}
+if {!$swaps_only} {
+    set sized [eco_size_setup $report_dir/eco_sizing.txt $eco_size_rounds $eco_size_paths \
+        $eco_size_slew_trigger $eco_size_delay_trigger $place_dont_use]
+    set slew_sized [eco_size_slew $report_dir/eco_slew_sizing.txt $eco_size_rounds $place_dont_use]
+    set sized [lsort -unique [concat $sized $slew_sized]]
+}
 
 set hold_swaps [eco_vt_swap_hold $eco_hold_target $eco_rounds]
 
@@ -74,9 +81,11 @@ set existing [dict create]
 foreach inst [$block getInsts] {
     dict set existing [$inst getName] 1
 }
-unset_dont_use $hold_cells
-eco_hold_buffers $report_dir/eco_hold_buffers.txt $eco_hold_target $eco_hold_cells $eco_hold_buffer_guard 4
-set_dont_use $hold_cells
+if {!$swaps_only} {
+    unset_dont_use $hold_cells
+    eco_hold_buffers $report_dir/eco_hold_buffers.txt $eco_hold_target $eco_hold_cells $eco_hold_buffer_guard 4
+    set_dont_use $hold_cells
+}
 set added {}
 foreach inst [$block getInsts] {
     if {![dict exists $existing [$inst getName]]} {
