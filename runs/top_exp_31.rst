@@ -121,3 +121,92 @@ top-route-10, the detailed route of top-exp-31, was started before top-exp-32 ha
 rather than started again: its pass 0 left 43,178 markers against top-route-9's 69,833. The branch therefore
 keeps top-exp-31's placement (commit ``dea8295`` takes the leg change back out), and top-exp-32's change is
 the next candidate, not yet routed.
+
+top-route-10: detailed route of top-exp-31
+------------------------------------------
+
+top-exp-31's global-route database went into the detailed-route stage on 14 threads with ``DRT_END_ITER=8``,
+so that a routed database came by a fixed time (commit ``fa67de8``; the stage's default runs the router to
+its end). The router ran passes 0 to 8 in 105 minutes (peak 25 GB) and wrote the database with the markers
+of its last pass; no net is unrouted and check_antennas finds no violation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - top-route-9 (top-exp-30)
+     - top-route-10 (top-exp-31)
+   * - 0
+     - 69,833
+     - 43,178, 21.4 minutes
+   * - 1
+     - 34,490
+     - 17,013, 23.9 minutes
+   * - 2
+     - 32,373
+     - 14,343, 11.5 minutes
+   * - 3
+     - 18,968
+     - 3,806, 12.6 minutes
+   * - 4
+     - 15,911
+     - 2,433, 8.6 minutes
+   * - 5
+     - (stopped)
+     - 1,743, 6.6 minutes
+   * - 6
+     - 
+     - 1,527, 6.2 minutes
+   * - 7
+     - 
+     - 1,364, 7.0 minutes
+   * - 8
+     - 
+     - 1,336, 6.8 minutes
+
+The three places that held top-route-9's markers are clean: after pass 8, 7 markers stand at port 2's
+corner, none at x = 200 to 260 um or at the west corner. 1,323 of the 1,336 stand in one strip, y = 155 to
+160 um, and 916 of them at x = 80 to 92 um, where the last passes take off only a few each. There the
+repair's repeaters on stream 1's bus to ``u_slice3`` (from the read multiplexer in stream 1's band at the
+west edge to ``u_slice3``'s in_data pins, x = 190 um on) leave the band's east end at its bottom corner,
+through the 6 um between port 0's lane 3 (top at y = 156 um) and the band (bottom at y = 162 um): 141
+``wire*`` buffers and 64 ``load_slew*`` buffers stand in x = 78 to 92 um, y = 154 to 160 um among lane 3's
+data multiplexers. The spread of displaced cells does not reach them, since they stand in free rows; the
+next placement's target is that corner (the bus's repeaters, or the band's east end).
+
+ECO stage
+~~~~~~~~~
+
+On the routed database with extracted parasitics (``5_3_eco_before.spef``), the ECO stage's edits gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (extracted, before the ECO's reroute)
+     - before
+     - after the edits
+   * - setup at SS, worst and total
+     - -111.1 ps, -11.80 ns
+     - -95.4 ps, -1.00 ns
+   * - hold at SS, worst and total
+     - -28.4 ps, -0.25 ns
+     - -19.8 ps, -0.08 ns
+   * - hold at FF, worst and total
+     - -46.6 ps, -1.81 ns
+     - -44.3 ps, -0.20 ns
+   * - cells swapped to LVT for setup / for slew / to RVT for hold
+     - 
+     - 1,721 / 26 / 458
+   * - cells one drive up / hold cells added
+     - 
+     - 9 / 297
+
+``insert_buffer`` placed every hold cell without the EST-0104 stop of the dry run. The endpoints left on hold
+are those without setup room for a cell: ``axi2_wvalid`` and ``u_axi2.ahead_q[0..2]`` (-42.8 to -44.3 ps at FF,
+setup +50.5 to +81.4 ps at SS). The stage then legalized the 306 moved cells (at most 5 um), rerouted their
+nets globally and started its detailed route, which reported 4,126,683 markers half-way through its first
+pass, at 31 GB and rising, and was stopped. Every net of the design had been given its guides again by
+``read_guides`` (the straight AXI4 guides are written for the whole design and read back), which may have
+sent the router over every net on top of its existing wires; this has not been checked. The stage now has
+``ECO_SWAPS_ONLY``, which keeps the threshold swaps (same footprints, no reroute) and leaves the sizing and
+hold cells out, and top-route-10's final database was made that way.
