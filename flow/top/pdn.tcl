@@ -108,6 +108,38 @@ foreach net [$block getNets] {
     }
 }
 puts "grid shapes below M8 removed from the strip under the lower slices: $removed"
+# The supply pins that the grid generator made where the strip's M6 strap met the die's edge go with it: left
+# alone, the pin stayed on M6 at the east edge with nothing under it, and sign-off's grid check failed on the
+# cut-off shape (top-route-10).
+set removed_pins 0
+foreach net [$block getNets] {
+    if {![$net isSpecial]} continue
+    foreach bterm [$net getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            set kept {}
+            set dropped 0
+            foreach box [$bpin getBoxes] {
+                set layer [$box getTechLayer]
+                if {[$box yMax] <= $strip_top && [$layer getRoutingLevel] < $m8_level} {
+                    incr dropped
+                } else {
+                    lappend kept [list $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                }
+            }
+            if {!$dropped} continue
+            # a pin's shapes can't be taken out one by one, so the pin is made again with the others
+            set status [$bpin getPlacementStatus]
+            odb::dbBPin_destroy $bpin
+            if {[llength $kept]} {
+                set bpin [odb::dbBPin_create $bterm]
+                foreach shape $kept { odb::dbBox_create $bpin {*}$shape }
+                $bpin setPlacementStatus $status
+            }
+            incr removed_pins $dropped
+        }
+    }
+}
+puts "supply pin shapes below M8 removed from the strip under the lower slices: $removed_pins"
 
 # bump feed points
 # Each bump feeds the M9 straps of its own net that pass under its pad, at the pad's centre line, as the power
