@@ -61,7 +61,7 @@ run, with each slice at the 43.53 mW of its own report; TT at 0.70 V.
 VDDC meets the specification's 3% with the slice's own drop added (1.08% at 1.25 times the power). VDD and VSS
 miss it (6.5% and 4.6% at 1.25 times). In both maps the drop stands in the spine's lowest rows along the
 lower slices' port edges (the clamp banks and the port buffers over the AXI4 pins), in segments between the
-strap columns, while the rest of the spine stays under a tenth of the worst figure. Sign-off's own ir check
+strap columns, while most of the spine stays in the lowest quarter of the colour bar. Sign-off's own ir check
 on the unchanged database reads VSS at 3.29% (23.1 mV at ``g_clamp[4].u_clamp.g_gate[366].u_gate``, against
 its 1.9% share) and stops on VDD (not in one piece). top-route-4's estimate was VDD 0.59%, VDDC 1.20% and
 VSS 1.14% on the earlier RTL and grid; the cause of the rise in those rows has not been found.
