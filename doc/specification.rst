@@ -1026,7 +1026,9 @@ in the lower third. The AXI4 ports take the south edge on M7, port 0 under ``u_s
 reach the spine on M7 over the slices. Their pins stand on every third M7 track outside the strap columns
 of the slice grids, spread evenly over the port's stretch, since the global router counts four M7 tracks
 in each of its 0.57 um cells over a slice, where M7 is the only layer left. The spine grid stops at the
-lower slices' south edge below M8, so no M7 piece of it stands between the pins. At three pins to its four
+lower slices' south edge below M8, so no M7 piece of it stands between the pins, and no supply pin shape
+below M8 stays there either (one VDD shape on M6 at the east edge, left with nothing under it, failed
+sign-off's grid check on top-route-10). At three pins to its four
 tracks a cell the global router still finds a path round the slice cheaper for some of these nets (427 of
 the 1,536 W nets of top-exp-26's tree, through the bottom margin and the gaps between slices), though each
 0.57 um column outside the strap pairs keeps six to nine free M7 tracks across the slice. The global route

@@ -10,30 +10,33 @@ top stays on VDD. The design targets ASAP7 at 1.06 GHz and is built as two level
 
 ![ptc_top routed](doc/images/ptc_top_routed.png)
 
-The routed top (run top-route-4, drawn by `make top-picture-routed`): the six slices in light blue with
-the top's M7 straps over them, two above and four below the spine, the north-east notch blocked,
-compositor pins on the west edge, AXI4 pins in four groups a port on the south edge, and ring and scan
-pins on the north edge.
+The routed top of the revised RTL (run top-route-10, drawn by `make top-picture-routed`): the six slices
+in light blue with the top's straps over them, two above and four below the spine, the north-east notch
+blocked, compositor pins on the west edge, AXI4 pins along the whole south edge, and ring and scan pins
+on the north edge. Its detailed route was capped at nine passes and left 1,336 markers.
 
 ![ptc_top placed](doc/images/ptc_top.png)
 
-The placed top of the revised RTL (run top-exp-30, drawn by `make top-picture`): the AXI4 pins spread
+The placed top of the revised RTL (run top-exp-31, drawn by `make top-picture`): the AXI4 pins spread
 along the whole south edge on every third M7 track, the W lanes of the three ports fenced in a row along
 the spine's south edge above their pins and filled by rank at 0.35, the clamp banks along the slice
 edges, the input stages of streams 0 and 1 in bands at the west edge along the in_data pins of slices 0
-and 2, and the stream 2 leg over the in_data pins of slice 4 under the notch.
+and 2, and the stream 2 leg over the in_data pins of slice 4 under the notch; the cells that the fences
+and slices displace are spread beside them.
 
 **Status: the slice is signed off; the top is not, so the design is not signed off.** The slice of the
 current commit passed `signoff run signoff/ptc_slice.toml` (SIGNOFF PASS, run slice-route-7, built on
 commit `64551e0` and recorded with `--record` on commit `226f34d`; the flow and RTL of the slice have
-not changed since, apart from its views' make rule). The top's RTL, flow and checks were revised for
-timing closure: the revised top was built to global route (experiments top-exp-7 to top-exp-30), and five
-detailed routes of it were started (top-route-5 to -9); none has ended, so no routed database of the
-revised top exists on this commit. The latest routed top is top-route-4, built on the earlier RTL, which
-failed sign-off. `make signoff` has not been run on this
-commit. Every sign-off miss stands in `signoff/pending` with its figure. RTL freeze is declared at commit
-`9b6f986`: later RTL changes need a reason from a report, a review or a failing test, and the top's
-changes since carry top-route-4's report and the design review as theirs.
+not changed since, apart from its views' make rule). The revised top was routed for the first time on this
+commit's flow (run top-route-10: placement top-exp-31, detailed route capped at nine passes with 1,336
+markers left, ECO of threshold swaps only, final and GDS). Its sign-off run (`signoff run
+signoff/ptc_top.toml`, built on commit `c59224e`) gives SIGNOFF FAIL: setup -95.4 ps at SS on 36 of 29,378
+endpoints (top-route-4: -517 ps on 6,055), hold -46.9 ps at FF on 75, 32 pins over the slew limit, 48 shorts
+and the detailed route's markers in lvs and drc, a VDD pin shape cut off from the grid (fixed in the grid
+stage since, not yet in a routed top) and the VSS drop. Every miss stands in `signoff/pending` with its
+figure, and `runs/top_exp_31.rst` holds the run. `make signoff` has not been run on this commit. RTL freeze
+is declared at commit `9b6f986`: later RTL changes need a reason from a report, a review or a failing test,
+and the top's changes since carry top-route-4's report and the design review as theirs.
 
 ## Targets and results
 
@@ -44,20 +47,20 @@ parasitics. Figures that rest on the SRAMs' typical-only models are estimates.
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, slice | 0.943 ns | setup slack +1.1 ps, hold slack +4.2 ps, 42,220 endpoints | slice-route-7, sign-off |
-| core clock, top | 0.943 ns | setup -517 ps at SS (6,055 of 24,376 endpoints), hold -36 ps at FF; missed | top-route-4, sign-off (earlier RTL) |
-| core clock, revised top | 0.943 ns | with ideal clocks at placement, worst setup -4.4 ps; after the tree's repair -47.1 ps, hold -2.6 ps at FF; at global route setup -118 ps (-140 ps after the stage's reroute, on the router's own AXI4 wires), hold -32 ps at FF; missed | top-exp-30 |
+| core clock, top | 0.943 ns | setup -95.4 ps at SS (36 of 29,378 endpoints, -1.00 ns in all; the stream 2 leg's `full_q` into `u_slice5/in_valid`), hold -28.8 ps at SS, -40.4 ps at TT and -46.9 ps at FF (75 endpoints, -0.97 ns; `axi2_bvalid` into `u_axi2.b_id_q`); missed | top-route-10, sign-off |
+| core clock, top, flat | 0.943 ns | setup -79.3 ps at SS, hold -47.0 ps at FF; slice port skew over 47 ps at 8 of 18 ports in func mode at SS (worst +63.1 ps, `u_slice5` outputs); missed | top-route-10, `make check-flat-timing` |
 | tile rate (`tile_interval_ratio`) | at most 1.0 at both levels | 1.0 at both levels: 8.000 cycles a tile at P = 8 | slice-route-7, sign-off; top bench, workload run |
 | latency, last row in to last beat out | at most 20 cycles | 18 on the workload, 20 worst, which is the derived worst case (specification, Latency) | slice bench, all runs; worst case in `+test=headers` |
 | raw tiles at the AXI4 ports | stated | 8.062 cycles a tile a slice, no gap inside a burst with `wready` high | top bench, raw run, on the revised RTL |
 | slice size | planned 56,000 cells, sign-off allows 1.5 times | 50,173 synthesized (44,638 counted by sign-off's size check), 58,794 placed | slice-route-7, sign-off |
-| top size | planned 34,000 cells, sign-off allows 1.5 times | 40,275 synthesized on the revised RTL, 63,555 at global route | `make top-synth`; top-exp-30 |
+| top size | planned 34,000 cells, sign-off allows 1.5 times | 40,275 synthesized on the revised RTL, 63,031 at global route | `make top-synth`; top-exp-31 |
 | slice outline (`die_area_um2`) | at most 23,800 um2 | 23,188 um2 (172.8 x 134.19 um) | slice-route-7, sign-off goals |
 | top outline (`die_area_um2`) | at most 276,000 um2 | 269,671 um2 (735.48 x 366.66 um, the L's bounding box), not yet judged by sign-off | top-exp-7, floorplan |
 | channels between slices | at most 12 um | 10.0 to 10.1 um | top-route-2, `make check-floorplan-top` |
 | SLVT share | at most 35% of cells | slice 16.5%, top 0% | slice-route-7; top-exp-7 |
 | slice utilization | 53% at the start | 53% at the floorplan, 63.2% routed | slice-route-7 |
 | bump split, VDDC to VDD | three to one by count | 32 to 10, VSS 42 | `make top-ir` |
-| static IR at workload power | top 1.9%, slice 0.5% | slice 0.385% (VSS), 0.367% (VDD); top VDD 0.59%, VDDC 1.20%, VSS 1.14% (own estimate) | slice-route-7, sign-off; `make top-ir` on top-route-4 |
+| static IR at workload power | top 1.9%, slice 0.5%; 3% for the path at 1.25 times the power | slice 0.386% (VSS), 0.367% (VDD); top VSS 3.29% (sign-off), own report VDD 5.21%, VDDC 0.49%, VSS 3.27%, at 1.25 times with the slice's drop VDD 6.52%, VDDC 1.08%, VSS 4.57%; missed | slice-route-7, sign-off and `make ir-slice`; top-route-10, sign-off and `make ir-top` (`runs/ir_reports.rst`) |
 | slice power | stated | 43.5 mW at TT on the workload | slice-route-7, sign-off |
 | mutants | 85% of 30, 70% of 20 in control | slice 29 of 30, 18 of 20; top 30 of 30, 20 of 20 | `signoff run signoff/ptc_slice.toml --only mutants -j 1` on commit `6bbd29d`; `signoff run signoff/ptc_top.toml --only mutants -j 2` on commit `5706bdf` |
 | coverage | 90% of lines and branches | slice 99.7% and 99.7%, top 100% and 100% | slice-route-7, sign-off; top: `--only bench,coverage` on the revised RTL |
@@ -112,46 +115,43 @@ proof also needs SymbiYosys (`sby`) with ABC.
 The design is not signed off. Each item below is a miss, a step not run or a weakness. Each sign-off miss
 stands in `signoff/pending` with its figure.
 
-- Top timing. The revised top is judged by path class at placement and global route
-  (`runs/top_exp_7.rst` to `runs/top_exp_29.rst`). On top-exp-30 the core reset class and the class of
-  ports and slice outputs into clock-gate enables have no failing endpoint; at global route the W outputs
-  read -140 ps (191 endpoints) on the router's own wires, which went round the lower slices for 747 of the
-  1,920 AXI4 nets and which the detailed router no longer gets (straight guides, below), the other class
-  -118 ps (188), the clamp enables -67 ps (25) and the compositor inputs -44 ps (6); hold -32 ps at FF.
+- Top timing (top-route-10, sign-off, extracted): setup -95.4 ps at SS on 36 endpoints (the stream 2 leg's
+  `full_q` into `u_slice5/in_valid`, whose driver stands west of the leg with two repeaters over 222 um, and
+  the leg into `u_slice5`'s staging clock-gate enables), hold -46.9 ps at FF on 75 endpoints (port 2's
+  `bvalid` into `b_id_q` and `b_valid_q`, `wvalid` and `ahead_q`, which have setup room for no delay cell), 32
+  pins over the 0.32 ns slew limit (worst 0.363 ns). Flat timing of the final netlists (`make
+  check-flat-timing`): setup -79.3 ps at SS, hold -47.0 ps at FF, and slice port skew over 47 ps at 8 of 18
+  slice port groups in func mode at SS (`u_slice2` to `u_slice5`, worst +63.1 ps at `u_slice5`'s outputs).
   The global route stage's own repair and clock balance stay off: they stopped with EST-0104 and EST-0005
-  or aborted in the ECO commit (top-exp-16). The floorplan check misses one item (92.8% of a 5 um window
-  under `u_slice1`'s pins, where the clamp gates grew to four-drive sizes under the flow's slew limit on
-  every pin; without the limit it passes, and placement setup is 38 ps worse, top-exp-15).
-- Top routing. No detailed route of the revised top has ended. top-route-5 and -6 (`runs/top_route_5.rst`,
-  `runs/top_route_6.rst`) left 69,776 markers after two passes and 25,451 after four; top-route-8
-  (`runs/top_route_7.rst`) left 22,857 after four with straight AXI4 guides and was stopped. Two causes
-  were found (`runs/top_exp_27.rst`, `runs/top_exp_29.rst`): the global router, which counts four M7
-  tracks a cell over a slice against three pins, sent a third of the AXI4 wires round the slices
-  (`axi0_wdata[357]`, the worst W output, 45 um aside and up a slice gap), so the global route stage now
-  rewrites those nets' guides straight down their pin's column; and the markers stand in bins of 70% cell
-  area or more (54 to 265 a bin against 15 or fewer under 60%), which the W lanes made by keeping the
-  global placer's clumps, so the lanes are now filled by rank at 0.35 (bins at 80% or more after global
-  route 99 to 46). Legalizing with free sites round every cell thinned the bins too but cost the clamp
-  enables 60 to 97 ps (top-exp-27, -28), and is not kept. top-route-9 routes top-exp-30: 69,833, 34,490,
-  32,373, 18,968 and 15,911 markers after passes 0 to 4 (top-route-6: 86,655, 46,740, 44,502, 25,451
-  after passes 0 to 3, in 149 minutes against 107). Its markers after pass 3 stand in three places: port 2's lanes next to the gap
-  between `u_slice4` and `u_slice5` (8,042), spine logic pushed above the taller lanes at x = 200 to
-  260 um (2,984) and the west corner (2,194). It was still running at this commit, with the ECO, final and
-  GDS stages queued behind it; its result is not part of this commit. Port 2's corner went only from 8,042
-  to 7,213 markers in pass 4, so it converges slowly there.
-- Top ECO. The ECO stage now sizes by rule, adds hold cells by rule (the resizer's hold repair stopped with
-  EST-0104 on a global-route database) and reroutes the moved cells' nets with straight AXI4 guides. It has
-  run only as a dry run on top-exp-26's global-route database with placement parasitics and without its
-  detailed route (2,497 hold cells, hold at FF -56.7 to -30.7 ps; `runs/top_route_7.rst`), never on a
-  routed top.
-- Top sign-off: the latest routed top is top-route-4, on the earlier RTL, with SIGNOFF FAIL (setup
-  -517 ps at SS, output setup -361 ps, hold -36 ps at FF, 2,213 slew pins, clocks, 716 shorts from a
-  detailed route stopped after two passes, routing, drc, levels and record; `runs/top_route_4.rst`).
-  The detailed route of the revised top has not ended (above), and the scripted ECO stage has not run on
-  a routed top.
-- The top has not been built on the views of the signed-off slice (slice-route-7) to the end, so its
-  levels check, the flat timing with slice-port skew, the scan flush and the acceptance run of the final
-  netlists have not been run on this design. `make signoff` has not been run on this commit.
+  or aborted (top-exp-16). The floorplan check misses one item (92.2% of a 5 um window under `u_slice1`'s
+  pins).
+- Top routing. top-route-10 (`runs/top_exp_31.rst`) is the first detailed route of the revised top to end:
+  capped at nine passes (`DRT_END_ITER=8`, so that the routed database came by a fixed time), 105 minutes on
+  14 threads, 43,178 / 17,013 / 3,806 / 1,336 markers after passes 0, 1, 3 and 8 (top-route-9 on the
+  previous placement: 69,833 / 34,490 / 18,968 and 15,911 after pass 4). The placement now blocks the fences
+  during global placement and spreads the cells that fences and slices displace beside them, which took the
+  densest bins after global route from 111% to 102% and cleared the three places where top-route-9's
+  markers stood. 1,323 of the 1,336 markers left stand in one strip, 916 of them where stream 1's bus to
+  `u_slice3` leaves its band at the band's east end above port 0's lane 3 (x = 80 to 92 um), the next
+  placement's target. Sign-off counts 48 shorts (lvs) and, in the drc deck's sampled windows, markers of 14
+  rules (and 4 database wires missing from the GDS), most of them V1 enclosure by M2 (47,711, spread over the whole spine) and M3 corner spacing (6,464);
+  the enclosure markers are not among the router's own and their cause has not been found. top-exp-32
+  (the stream 2 leg drawn in by rank, global route setup -87 ps against -103 ps) is the next candidate and
+  has not been routed.
+- Top ECO. On top-route-10 the stage's threshold swaps, sizing and hold cells took setup from -111.1 to
+  -95.4 ps (total -11.8 to -1.0 ns) and hold at FF total from -1.81 to -0.20 ns, but its reroute of the 306
+  moved cells' nets reported over four million markers half-way through the router's first pass and was
+  stopped; every net's guides had been read again for the straight AXI4 guides, which may have sent the
+  router over every net (not checked). The final database therefore has the swaps only (`ECO_SWAPS_ONLY=1`):
+  hold at FF stays at -46.9 ps (-0.97 ns in all).
+- Top sign-off: top-route-10 gives SIGNOFF FAIL on slack, electrical, lvs, drc and routing (above, all in
+  `signoff/pending`), grid (one VDD pin shape on M6 at the east edge, left by the grid stage when it took the
+  strip under the lower slices out; the stage now removes it, and the check passes on a copy of the database
+  without it) and ir (VSS 3.29% against the 1.9% share; the project's own report puts VDD at 5.2% and VSS at
+  3.3%, both in the spine's lowest rows along the lower slices, `runs/ir_reports.rst`, cause not found).
+- Project checks on top-route-10's final netlists: scan flush passed (29 chains, `make test-scan-flush`),
+  flat timing failed (above); the acceptance power cycle is listed with its result in `runs/top_exp_31.rst`.
+  `make signoff` from an empty build folder and `--record` runs of the top have not been made.
 - Finding C10 of the design review is fixed on branch `c10-work` and not in the design. Its slice
   (slice-route-8, `runs/slice_route_8.rst`) met timing but failed sign-off on 11 data slews and on the
   clock of one staging leaf (port skew 66.6 ps, slew 69.5 ps at TT). On branch `eco-work` the slice's
