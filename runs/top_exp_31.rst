@@ -210,3 +210,68 @@ pass, at 31 GB and rising, and was stopped. Every net of the design had been giv
 sent the router over every net on top of its existing wires; this has not been checked. The stage now has
 ``ECO_SWAPS_ONLY``, which keeps the threshold swaps (same footprints, no reroute) and leaves the sizing and
 hold cells out, and top-route-10's final database was made that way.
+
+Final stage and sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO stage was run again with ``ECO_SWAPS_ONLY=1`` on commit ``c59224e`` (setup -111.1 to -95.4 ps, total
+-11.80 to -1.00 ns; hold at FF -46.6 ps, total -1.81 to -0.96 ns; 1,721 swaps to LVT for setup, 26 for slew,
+458 to RVT for hold), then the final stage (routed timing at SS: setup -95.38 ps, total -1.00 ns, hold -28.8
+ps; at FF: hold -46.9 ps, total -0.97 ns), the GDS (280 cells, no error) and the routed picture.
+``signoff run signoff/ptc_top.toml`` ran on that database from a checkout of commit ``c59224e`` with 11
+cores:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - verdict
+     - figure
+   * - lock, size, design, structure, equiv, bench, coverage, rtl, gatesim, mutants, crossings, placement,
+       power, macros, parasitics, corners
+     - pass
+     - 
+   * - slack
+     - open (43 of 54 items)
+     - setup -95.4 ps at SS on 36 of 29,378 endpoints (-1.00 ns in all), leg ``full_q`` to
+       ``u_slice5/in_valid``; hold -28.8 ps at SS, -40.4 ps at TT, -46.9 ps at FF on 75 endpoints (-0.97 ns),
+       ``axi2_bvalid`` to ``u_axi2.b_id_q``
+   * - electrical
+     - open (16 of 19)
+     - 32 pins over 0.32 ns at SS in each mode, worst ``u_axi2.nonzero_q[1]/SI`` at 0.363 ns
+   * - lvs
+     - open (5 of 7)
+     - 48 shorts; 4 database wires on M2 missing from the GDS
+   * - drc
+     - open (2 of 17)
+     - in the deck's 548 sampled windows of 2,738: V1.M2.EN.2 47,711, M3.S.6 6,464, M2.S.6 1,233 and 11
+       more rules with up to 46 each; 4 database wires missing from the GDS
+   * - grid
+     - fail (8 of 9)
+     - VDD pin shape on M6 at (735.448, 0.369) um cut off from the grid
+   * - ir
+     - fail (1 of 3)
+     - VSS 3.29% (at most 1.9%); VDD not judged (not in one piece)
+
+The V1 enclosure markers stand all over the spine, not where the router left its 1,336 markers, and the
+router reports none of that kind; their cause has not been found. The grid stage now removes the cut-off
+pin shape (``flow/top/pdn.tcl``, run on the floorplan database: the one shape goes and the pin keeps its M8
+shapes), and sign-off's grid check passes 9 of 9 on a copy of top-route-10's database without that shape
+(``--only grid``); the layout itself was not rebuilt.
+
+Project checks on the final netlists (scripts run directly on top-route-10's files):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - flat timing, every mode at SS and FF (``scripts/run_flat_timing.sh``)
+     - fail: func at SS setup -79.3 ps (-0.57 ns), hold -33.4 ps; at FF hold -47.0 ps (-0.97 ns); port skew over
+       47 ps at 8 slice port groups at SS (``u_slice2`` inputs -53.2 ps and reset -52.4, ``u_slice3`` inputs
+       -52.4, ``u_slice4`` inputs +47.4 and outputs +49.2, ``u_slice5`` inputs -57.9, outputs +63.1 and
+       reset -62.1 ps); shift mode hold -30.2 ps at FF
+   * - scan flush (``scripts/run_scan_flush.sh``)
+     - pass: 29 of 29 top chains and the slice's chains
+   * - acceptance ``clamp_bypass``, ``no_reset``
+     - failed as they must (``sts_idle_q[2]`` unknown; slice outputs never forced)
