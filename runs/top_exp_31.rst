@@ -272,6 +272,6 @@ Project checks on the final netlists (scripts run directly on top-route-10's fil
        -52.4, ``u_slice4`` inputs +47.4 and outputs +49.2, ``u_slice5`` inputs -57.9, outputs +63.1 and
        reset -62.1 ps); shift mode hold -30.2 ps at FF
    * - scan flush (``scripts/run_scan_flush.sh``)
-     - pass: 29 of 29 top chains and the slice's chains
+     - pass: 29 of 29 top chains, 4 of 4 slice chains
    * - acceptance ``clamp_bypass``, ``no_reset``
      - failed as they must (``sts_idle_q[2]`` unknown; slice outputs never forced)
