@@ -497,8 +497,10 @@ Review of the RTL-time changes
        low. Only the acceptance run, which checks every top flop on the final netlist, sees the flops.
        On this RTL it has run on top-exp-16's global route only (top-netlist-checks-1), where it passed
        with all 12,551 top flops known after reset, ``b_id_q`` and ``b_error_q`` of every port among
-       them. It has not run on a final netlist.
-     - planned
+       them. On top-route-10's final netlists (``scripts/run_acceptance.sh``) ``power_cycle`` passed the
+       same way (1,200 tiles, slice outputs forced unknown for 399 cycles, all 12,551 top flops checked at
+       every edge after reset), and ``no_reset`` and ``clamp_bypass`` failed as they must.
+     - passed
    * - A7
      - A frame's base pair was loaded when the steering head forwarded the frame's first beat, which can
        wait in the input buffer for hundreds of cycles after ``cmpK_ready`` took it, so a ring update in

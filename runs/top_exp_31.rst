@@ -275,3 +275,7 @@ Project checks on the final netlists (scripts run directly on top-route-10's fil
      - pass: 29 of 29 top chains, 4 of 4 slice chains
    * - acceptance ``clamp_bypass``, ``no_reset``
      - failed as they must (``sts_idle_q[2]`` unknown; slice outputs never forced)
+   * - acceptance ``power_cycle`` (``scripts/run_acceptance.sh``)
+     - pass: 1,200 tiles (400 a port, no cycle without a beat inside a burst), slice outputs forced unknown
+       for 399 cycles, all 12,551 top flops checked at every clk_core edge after reset; 3,524 s with the two
+       bad runs beside it
