@@ -150,7 +150,8 @@ stands in `signoff/pending` with its figure.
   without it) and ir (VSS 3.29% against the 1.9% share; the project's own report puts VDD at 5.2% and VSS at
   3.3%, both in the spine's lowest rows along the lower slices, `runs/ir_reports.rst`, cause not found).
 - Project checks on top-route-10's final netlists: scan flush passed (29 chains, `make test-scan-flush`),
-  flat timing failed (above); the acceptance power cycle is listed with its result in `runs/top_exp_31.rst`.
+  flat timing failed (above); the acceptance power cycle passed (1,200 tiles, all 12,551 top flops known at
+  every edge after reset, `make test-acceptance`), and its two bad runs failed as they must.
   `make signoff` from an empty build folder and `--record` runs of the top have not been made.
 - Finding C10 of the design review is fixed on branch `c10-work` and not in the design. Its slice
   (slice-route-8, `runs/slice_route_8.rst`) met timing but failed sign-off on 11 data slews and on the
@@ -161,7 +162,8 @@ stands in `signoff/pending` with its figure.
   next frame in column order after 20 or more lines of 8 written words still exceeds the latency limit on
   `c10-work` (49 cycles after 32 lines, `+test=frame_column`). In the design the condition of C10
   stands in the specification (Header cache).
-- Findings A3 (in part), A4 and A6 of the review of the RTL-time changes are open, each with its
+- Findings A3 (in part) and A4 of the review of the RTL-time changes are open (A6 is now covered by the
+  acceptance run on top-route-10's final netlists), each with its
   covering run in the design review. For A10 the specification (Latency) derives the slice's worst-case
   latency from the RTL at 20 cycles, equal to the limit, so the limit holds with no margin, and
   `+test=headers` reaches it. The bounds of the steps that lead to it are asserted inside the slice only
