@@ -571,11 +571,11 @@ standard-cell area without the SRAMs. The record of each run is in the file name
      - top_exp_31.rst
    * - top-route-10
      - ptc_top
-     - detailed route, running at this commit (top-exp-31, 14 threads, capped at 8 passes)
-     - not read
-     - not read
-     - not read
+     - sign-off, FAIL (top-exp-31; detailed route capped at nine passes, ECO of threshold swaps only)
+     - -95.4
+     - -1.00
+     - -46.9
      - 3 (report)
-     - 17,013 after pass 1
-     - 63,031 cells
+     - 1,336 after pass 8; 48 shorts at sign-off
+     - 63,031 cells at global route
      - top_exp_31.rst
