@@ -162,9 +162,8 @@ stands in `signoff/pending` with its figure.
   next frame in column order after 20 or more lines of 8 written words still exceeds the latency limit on
   `c10-work` (49 cycles after 32 lines, `+test=frame_column`). In the design the condition of C10
   stands in the specification (Header cache).
-- Findings A3 (in part) and A4 of the review of the RTL-time changes are open (A6 is now covered by the
-  acceptance run on top-route-10's final netlists), each with its
-  covering run in the design review. For A10 the specification (Latency) derives the slice's worst-case
+- Findings A3 (in part) and A4 of the review of the RTL-time changes are open, each with its covering run
+  in the design review; A6 is now covered by the acceptance run on top-route-10's final netlists. For A10 the specification (Latency) derives the slice's worst-case
   latency from the RTL at 20 cycles, equal to the limit, so the limit holds with no margin, and
   `+test=headers` reaches it. The bounds of the steps that lead to it are asserted inside the slice only
   by `make test-slice-checks`, in runs with `out_ready` high since reset, and rest otherwise on the
