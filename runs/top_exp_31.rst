@@ -228,8 +228,8 @@ cores:
      - verdict
      - figure
    * - lock, size, design, structure, equiv, bench, coverage, rtl, gatesim, mutants, crossings, placement,
-       power, macros, parasitics, corners
-     - pass
+       power, macros, parasitics, corners, clocks, sdc, constrained, exceptions
+     - pass (clocks: its top-route-4 pending row had to go)
      - 
    * - slack
      - open (43 of 54 items)
