@@ -48,7 +48,7 @@ parasitics. Figures that rest on the SRAMs' typical-only models are estimates.
 |---|---|---|---|
 | core clock, slice | 0.943 ns | setup slack +1.1 ps, hold slack +4.2 ps, 42,220 endpoints | slice-route-7, sign-off |
 | core clock, top | 0.943 ns | setup -95.4 ps at SS (36 of 29,378 endpoints, -1.00 ns in all; the stream 2 leg's `full_q` into `u_slice5/in_valid`), hold -28.8 ps at SS, -40.4 ps at TT and -46.9 ps at FF (75 endpoints, -0.97 ns; `axi2_bvalid` into `u_axi2.b_id_q`); missed | top-route-10, sign-off |
-| core clock, top, flat | 0.943 ns | setup -79.3 ps at SS, hold -47.0 ps at FF; slice port skew over 47 ps at 8 of 18 ports in func mode at SS (worst +63.1 ps, `u_slice5` outputs); missed | top-route-10, `make check-flat-timing` |
+| core clock, top, flat | 0.943 ns | setup -79.3 ps at SS, hold -47.0 ps at FF; slice port skew over 47 ps at 8 of 18 slice port groups in func mode at SS (worst +63.1 ps, `u_slice5` outputs); missed | top-route-10, `make check-flat-timing` |
 | tile rate (`tile_interval_ratio`) | at most 1.0 at both levels | 1.0 at both levels: 8.000 cycles a tile at P = 8 | slice-route-7, sign-off; top bench, workload run |
 | latency, last row in to last beat out | at most 20 cycles | 18 on the workload, 20 worst, which is the derived worst case (specification, Latency) | slice bench, all runs; worst case in `+test=headers` |
 | raw tiles at the AXI4 ports | stated | 8.062 cycles a tile a slice, no gap inside a burst with `wready` high | top bench, raw run, on the revised RTL |
