@@ -253,6 +253,10 @@ cores:
      - fail (1 of 3)
      - VSS 3.29% (at most 1.9%); VDD not judged (not in one piece)
 
+The run's routing, levels, goals and record checks had not reported when this record was written, 2 hours
+20 minutes into the run (the routing check runs the rule checks tile by tile, and one tile had shown 14,639
+markers); their results are not part of this record.
+
 The V1 enclosure markers stand all over the spine, not where the router left its 1,336 markers, and the
 router reports none of that kind; their cause has not been found. The grid stage now removes the cut-off
 pin shape (``flow/top/pdn.tcl``, run on the floorplan database: the one shape goes and the pin keeps its M8

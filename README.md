@@ -144,7 +144,9 @@ stands in `signoff/pending` with its figure.
   stopped; every net's guides had been read again for the straight AXI4 guides, which may have sent the
   router over every net (not checked). The final database therefore has the swaps only (`ECO_SWAPS_ONLY=1`):
   hold at FF stays at -46.9 ps (-0.97 ns in all).
-- Top sign-off: top-route-10 passes the clocks check (clock slew and port register skew; its pending row
+- Top sign-off: the run's routing, levels, goals and record checks had not reported when this commit was
+  made (its routing check runs the rule checks tile by tile and had found 14,639 markers in one tile), so
+  the top outline's goal is not yet judged on a routed top. top-route-10 passes the clocks check (clock slew and port register skew; its pending row
   is removed) and gives SIGNOFF FAIL on slack, electrical, lvs and drc (above, all in `signoff/pending`), grid (one VDD pin shape on M6 at the east edge, left by the grid stage when it took the
   strip under the lower slices out; the stage now removes it, and the check passes on a copy of the database
   without it) and ir (VSS 3.29% against the 1.9% share; the project's own report puts VDD at 5.2% and VSS at
