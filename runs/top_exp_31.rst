@@ -253,9 +253,28 @@ cores:
      - fail (1 of 3)
      - VSS 3.29% (at most 1.9%); VDD not judged (not in one piece)
 
-The run's routing, levels, goals and record checks had not reported when this record was written, 2 hours
-20 minutes into the run (the routing check runs the rule checks tile by tile, and one tile had shown 14,639
-markers); their results are not part of this record.
+The rest of the run (2 hours 27 minutes in all; verdict SIGNOFF FAIL, 20 checks passed):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - verdict
+     - figure
+   * - levels, goals
+     - pass (levels: its top-route-4 pending row had to go)
+     - built on slice-route-7's views; outline 269,671 um2 (at most 276,000)
+   * - routing
+     - open (4 of 46 items)
+     - 72,953 markers: minimum area M2 38,431, M3 5,312, M4 7,856, M5 4,042, M6 650; corner spacing M2 1,354,
+       M3 8,048, M4 5,058, M5 773; 357 shorts; end-of-line keep-out up to 258 a layer
+   * - record
+     - open (13 of 20)
+     - setup, hold, cell area, power and synthesized cells moved from the recorded top-route-3 figures
+
+The router reported 1,336 markers of its own after pass 8; sign-off's rule checks of the same wires find
+52,291 minimum-area and 15,258 corner-spacing markers over the spine. Why the router's own count leaves them
+out has not been checked.
 
 The V1 enclosure markers stand all over the spine, not where the router left its 1,336 markers, and the
 router reports none of that kind; their cause has not been found. The grid stage now removes the cut-off

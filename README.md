@@ -32,7 +32,7 @@ commit's flow (run top-route-10: placement top-exp-31, detailed route capped at 
 markers left, ECO of threshold swaps only, final and GDS). Its sign-off run (`signoff run
 signoff/ptc_top.toml`, built on commit `c59224e`) gives SIGNOFF FAIL: setup -95.4 ps at SS on 36 of 29,378
 endpoints (top-route-4: -517 ps on 6,055), hold -46.9 ps at FF on 75, 32 pins over the slew limit, 48 shorts
-and the detailed route's markers in lvs and drc, a VDD pin shape cut off from the grid (fixed in the grid
+at lvs, 72,953 markers in the routing check and 14 rules in drc, a VDD pin shape cut off from the grid (fixed in the grid
 stage since, not yet in a routed top) and the VSS drop. Every miss stands in `signoff/pending` with its
 figure, and `runs/top_exp_31.rst` holds the run. `make signoff` has not been run on this commit. RTL freeze
 is declared at commit `9b6f986`: later RTL changes need a reason from a report, a review or a failing test,
@@ -55,7 +55,7 @@ parasitics. Figures that rest on the SRAMs' typical-only models are estimates.
 | slice size | planned 56,000 cells, sign-off allows 1.5 times | 50,173 synthesized (44,638 counted by sign-off's size check), 58,794 placed | slice-route-7, sign-off |
 | top size | planned 34,000 cells, sign-off allows 1.5 times | 40,275 synthesized on the revised RTL, 63,031 at global route | `make top-synth`; top-exp-31 |
 | slice outline (`die_area_um2`) | at most 23,800 um2 | 23,188 um2 (172.8 x 134.19 um) | slice-route-7, sign-off goals |
-| top outline (`die_area_um2`) | at most 276,000 um2 | 269,671 um2 (735.48 x 366.66 um, the L's bounding box), not yet judged by sign-off | top-exp-7, floorplan |
+| top outline (`die_area_um2`) | at most 276,000 um2 | 269,671 um2 (735.48 x 366.66 um, the L's bounding box); met | top-route-10, sign-off goals |
 | channels between slices | at most 12 um | 10.0 to 10.1 um | top-route-2, `make check-floorplan-top` |
 | SLVT share | at most 35% of cells | slice 16.5%, top 0% | slice-route-7; top-exp-7 |
 | slice utilization | 53% at the start | 53% at the floorplan, 63.2% routed | slice-route-7 |
@@ -144,10 +144,11 @@ stands in `signoff/pending` with its figure.
   stopped; every net's guides had been read again for the straight AXI4 guides, which may have sent the
   router over every net (not checked). The final database therefore has the swaps only (`ECO_SWAPS_ONLY=1`):
   hold at FF stays at -46.9 ps (-0.97 ns in all).
-- Top sign-off: the run's routing, levels, goals and record checks had not reported when this commit was
-  made (its routing check runs the rule checks tile by tile and had found 14,639 markers in one tile), so
-  the top outline's goal is not yet judged on a routed top. top-route-10 passes the clocks check (clock slew and port register skew; its pending row
-  is removed) and gives SIGNOFF FAIL on slack, electrical, lvs and drc (above, all in `signoff/pending`), grid (one VDD pin shape on M6 at the east edge, left by the grid stage when it took the
+- Top sign-off: top-route-10 passes the levels check (built on the signed-off slice's views) and the goals
+  (outline 269,671 um2 against 276,000), and its routing check finds 72,953 markers of 42 rule items
+  (minimum area on M2 to M6 52,291, corner spacing 15,258, 357 shorts), far more than the 1,336 that the
+  router, capped at nine passes, reported of its own; why has not been found. It passes the clocks check (clock slew and port register skew; its pending row
+  is removed) and gives SIGNOFF FAIL on slack, electrical, lvs, drc, routing and record (above, all in `signoff/pending`), grid (one VDD pin shape on M6 at the east edge, left by the grid stage when it took the
   strip under the lower slices out; the stage now removes it, and the check passes on a copy of the database
   without it) and ir (VSS 3.29% against the 1.9% share; the project's own report puts VDD at 5.2% and VSS at
   3.3%, both in the spine's lowest rows along the lower slices, `runs/ir_reports.rst`, cause not found).
