@@ -282,6 +282,8 @@ pin shape (``flow/top/pdn.tcl``, run on the floorplan database: the one shape go
 shapes), and sign-off's grid check passes 9 of 9 on a copy of top-route-10's database without that shape
 (``--only grid``); the layout itself was not rebuilt.
 
+One line a check of the run is kept in ``runs/top_route_10_signoff.txt``.
+
 Project checks on the final netlists (scripts run directly on top-route-10's files):
 
 .. list-table::
