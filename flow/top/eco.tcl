@@ -56,10 +56,8 @@ set eco_size_rounds 3
 set eco_size_paths 2000
 set eco_size_slew_trigger 90.0
 set eco_size_delay_trigger 150.0
-# ECO_SWAPS_ONLY keeps the routing as it is: threshold swaps only, no sizing and no hold cells, so that nothing
-# is rerouted. On top-route-10 the stage's reroute of 306 moved cells' nets reported over four million markers
-# half-way through its first pass (31 GB), and was stopped.
-set swaps_only [expr {[info exists ::env(ECO_SWAPS_ONLY)] && $::env(ECO_SWAPS_ONLY)}]
+# eco_swaps_only (stage settings) keeps the routing as it is: threshold swaps only, no sizing and no hold cells
+set swaps_only $eco_swaps_only
 set sized {}
 if {!$swaps_only} {
     set sized [eco_size_setup $report_dir/eco_sizing.txt $eco_size_rounds $eco_size_paths \

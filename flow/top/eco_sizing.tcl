@@ -106,9 +106,9 @@ proc eco_detail_route {drc_report attempts} {
     for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
         file delete $drc_report
         set route [list detailed_route -output_drc $drc_report -drc_report_iter_step 5 -verbose 1]
-        # as in the detailed route stage: DRT_END_ITER caps the router's passes, DRT_THREADS sets its threads
-        if {[info exists ::env(DRT_END_ITER)]} { lappend route -droute_end_iter $::env(DRT_END_ITER) }
-        if {[info exists ::env(DRT_THREADS)]} { set_thread_count $::env(DRT_THREADS) }
+        # threads and last pass as in the detailed route stage
+        lappend route -droute_end_iter $::drt_end_iteration
+        set_thread_count $::drt_threads
         set failed [catch {tee -variable route_log $route} message]
         if {!$failed} break
         set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]

@@ -145,5 +145,16 @@ set ir_corner TT
 set ir_supply_v 0.7
 set ir_slice_power_w 0.105
 
+# detailed route
+# Threads of the detailed route: a run repeats exactly only at one thread count.
+set drt_threads 14
+# The router's last pass (passes 0 to this). top-route-10 left 1,336 markers after pass 8, 6 to 7 minutes a
+# pass at the end; no uncapped route of the revised top has ended (top-route-9 was stopped after pass 4).
+set drt_end_iteration 8
+# The ECO keeps the routing: threshold swaps only, no sizing, no hold cells and no reroute. On top-route-10 the
+# stage's reroute of 306 moved cells' nets reported over four million markers half-way through its first pass
+# (31 GB), and was stopped.
+set eco_swaps_only 1
+
 # picture
 set picture_resolution 0.1

@@ -29,10 +29,13 @@ module ptc_pwrctl #(
       end
     end
 
+    // A disable closes the stream at cmpK_ready (stream_active) alone, so the beats and the marker that
+    // the top has already taken still reach the slice and a frame can end; a tile cut in mid-tile waits
+    // in the slice for its remaining beats.
     (* keep *)
     always_ff @(posedge clk) begin
       slice_rst_n[s] <= bank_rst_n[s] & ~slice_reset;
-      slice_enable[s] <= bank_rst_n[s] & codec_enable & stream_enable[s/2];
+      slice_enable[s] <= bank_rst_n[s];
     end
 
     // test mode releases the clamps so slice chains reach the top pins

@@ -12,7 +12,8 @@ module ptc_ring (
   input  logic         reload_request,
   input  logic         status_request,
   input  logic [54:0]  status_snapshot,
-  output logic         status_ack
+  output logic         status_ack,
+  input  logic         core_rst_n
 );
 
   // clamp_enable and slice_reset set, everything else clear
@@ -30,6 +31,10 @@ module ptc_ring (
   logic [5:0]   sticky_q;
   logic [48:0]  level_q;
   logic [54:0]  status_view;
+  logic         core_live;
+  logic         stale_q;
+  logic         acked_q;
+  logic         counted_q;
 
   // crossing inputs
   ptc_sync u_sync_ack (
@@ -53,13 +58,21 @@ module ptc_ring (
     .data_out(status_sync)
   );
 
+  // the core's reset copy, low while the core is in reset
+  ptc_sync u_sync_core_reset (
+    .clk(clk),
+    .rst_n(rst_n),
+    .data_in(core_rst_n),
+    .data_out(core_live)
+  );
+
   // status registers, in the ring bit order
   for (genvar k = 0; k < 3; k++) begin : g_view
     assign status_view[18*k] = sticky_q[2*k];
     assign status_view[18*k+1] = sticky_q[2*k+1];
     assign status_view[18*k+17:18*k+2] = level_q[16*k+15:16*k];
   end
-  assign status_view[54] = level_q[48];
+  assign status_view[54] = level_q[48] & ~stale_q;
 
   // shift register
   always_ff @(posedge clk) begin
@@ -110,8 +123,8 @@ module ptc_ring (
     end
   end
 
-  // status snapshot from the core
-  assign status_load = status_sync & ~status_ack;
+  // status snapshot from the core; none is loaded while the core is in reset
+  assign status_load = status_sync & ~status_ack & core_live;
 
   for (genvar k = 0; k < 3; k++) begin : g_sticky
     assign sticky_new[2*k] = status_snapshot[18*k];
@@ -130,8 +143,37 @@ module ptc_ring (
       end else if (status_load) begin
         sticky_q <= sticky_q | sticky_new;
       end
-      if (status_load) begin
+      // a core reset clears the counts and idle, as it clears them in the core
+      if (!core_live) begin
+        level_q <= 49'd0;
+      end else if (status_load) begin
         level_q <= {status_snapshot[54], status_snapshot[53:38], status_snapshot[35:20], status_snapshot[17:2]};
+      end
+    end
+  end
+
+  // idle after a configuration transfer: from the update (or a reload's start) idle reads 0 until the
+  // second snapshot loaded after the acknowledge of that transfer was seen. The first may have been taken
+  // before the core's load; the core takes the second only after the ring acknowledged the first, so
+  // after the load.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stale_q <= 1'b0;
+      acked_q <= 1'b0;
+      counted_q <= 1'b0;
+    end else if (ring_update || start) begin
+      stale_q <= 1'b1;
+      acked_q <= 1'b0;
+      counted_q <= 1'b0;
+    end else begin
+      if (config_request && ack_sync && !pending_q) begin
+        acked_q <= 1'b1;
+      end
+      if (acked_q && status_load) begin
+        counted_q <= 1'b1;
+        if (counted_q) begin
+          stale_q <= 1'b0;
+        end
       end
     end
   end

@@ -123,6 +123,7 @@ module ptc_top (
   logic [2:0]            axi_error;
   logic [2:0][15:0]      tile_count;
   logic [5:0]            sts_idle_q;
+  logic [2:0]            steer_idle_q;
   logic                  idle_q;
 
   logic [2:0][1:0]       steer_valid;
@@ -180,7 +181,8 @@ module ptc_top (
     .reload_request(reload_request),
     .status_request(status_request),
     .status_snapshot(status_snapshot),
-    .status_ack(status_ack)
+    .status_ack(status_ack),
+    .core_rst_n(rst_core_sync_n[RESET_CONFIG])
   );
 
   ptc_config u_config (
@@ -206,10 +208,12 @@ module ptc_top (
     .status_ack(status_ack)
   );
 
-  // codec idle, from registered slice status
+  // codec idle, from registered slice status; the steering's idle is registered as well, so that a beat
+  // passing from the steering into an idle slice is seen by one of the two in every cycle
   always_ff @(posedge clk_core) begin
     sts_idle_q <= sts_idle;
-    idle_q <= rst_core_sync_n[RESET_CONFIG] & (&sts_idle_q) & (&steer_idle) & (&axi_idle);
+    steer_idle_q <= steer_idle;
+    idle_q <= rst_core_sync_n[RESET_CONFIG] & (&sts_idle_q) & (&steer_idle_q) & (&axi_idle);
   end
 
   // power control
