@@ -132,8 +132,12 @@ $(TOP_STAMPS)/route: $(TOP_BUILD)/5_1_grt.odb flow/top/detail_route.tcl $(TOP_BA
 $(TOP_BUILD)/5_2_route.odb: $(TOP_STAMPS)/route
 	$(call top_run,5_2_route,$(TOP_OPENROAD) flow/top/detail_route.tcl)
 
+$(TOP_STAMPS)/extract: $(TOP_BUILD)/5_2_route.odb flow/top/extract.tcl $(TOP_BACKEND)
+$(TOP_BUILD)/5_2_route.spef: $(TOP_STAMPS)/extract
+	$(call top_run,5_2_extract,$(TOP_OPENROAD) flow/top/extract.tcl)
+
 # last violations by threshold swaps on the routed database, which keep the routing
-$(TOP_STAMPS)/eco: $(TOP_BUILD)/5_2_route.odb flow/top/eco.tcl flow/top/eco_sizing.tcl flow/top/port_guides.tcl flow/common/eco.tcl $(TOP_BACKEND) $(TOP_SDC) $(TOP_SLICE_LIBS)
+$(TOP_STAMPS)/eco: $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/5_2_route.spef flow/top/eco.tcl flow/top/eco_sizing.tcl flow/top/port_guides.tcl flow/common/eco.tcl $(TOP_BACKEND) $(TOP_SDC) $(TOP_SLICE_LIBS)
 $(TOP_BUILD)/5_3_eco.odb: $(TOP_STAMPS)/eco
 	$(call top_run,5_3_eco,$(TOP_OPENROAD) flow/top/eco.tcl)
 

@@ -14,12 +14,9 @@ foreach library [corner_libs FF] { read_liberty -corner fast $library }
 set block [ord::get_db_block]
 set_dont_use $place_dont_use
 
-# extracted parasitics, then the SDC, as sign-off reads them
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/5_3_eco_before.spef
-read_spef -corner slow $build_dir/5_3_eco_before.spef
-read_spef -corner fast $build_dir/5_3_eco_before.spef
+# extracted parasitics (extract stage), then the SDC, as sign-off reads them
+read_spef -corner slow $build_dir/5_2_route.spef
+read_spef -corner fast $build_dir/5_2_route.spef
 set ::clock_tree_built 1
 read_sdc $core_sdc
 limit_design_slew
