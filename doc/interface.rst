@@ -449,14 +449,15 @@ reaches an AW or W output through logic alone. ``wvalid`` and ``awvalid`` are re
 presented no later than its first W beat, in the same cycle or earlier, and never waits for ``wvalid``
 or ``wready``. Its W beats follow on consecutive cycles while ``wready`` is high, and W bursts are never
 interleaved. While ``awready`` and ``wready`` are high and the next write is waiting at the other slice,
-it follows the previous one on W without an idle cycle, also after a one-beat write. Two writes of the
-same slice are never back to back. The merge grants a slice's next burst only in the cycle after the last
-beat of its previous one, so with ``wready`` high at least one idle W cycle lies between them, and exactly
-one when the second was already waiting. A slave that takes
-an AW only after the first W beat of that write has appeared is served without a deadlock, but can see an
-idle W cycle after a one-beat write. Up to three AWs and three W beats wait at the port while ``awready``
-or ``wready`` is low. At most 63 writes of one ID are outstanding, and a slice's next write
-waits while it has 63. ``bready`` is high whenever the core is out of reset. A response with ``bresp`` not
+it follows the previous one on W without an idle cycle, also after a one-beat write. The merge grants a
+slice's next burst only in the cycle after the last beat of its previous one, so with ``awready`` and
+``wready`` high at least one idle W cycle lies between two writes of one slice, and exactly one when the
+second was already waiting. Beats that waited in the W buffer behind a low ``awready`` or ``wready`` can
+follow back to back, those of two writes of one slice included. A slave that takes an AW only after the
+first W beat of that write has appeared is served without a deadlock, but can see an idle W cycle after a
+one-beat write. Up to three AWs and three W beats wait at the port while ``awready`` or ``wready`` is low.
+At most 63 writes of one ID are outstanding, each counted from its grant, before its AW is presented, to
+its response, and a slice's next write waits while it has 63. ``bready`` is high whenever the core is out of reset. A response with ``bresp`` not
 zero sets the port's error bit, the write still counts as answered, and coding continues. The tile counter
 of port K counts tile bursts whose last W beat has been transferred.
 
