@@ -158,7 +158,7 @@ Header lines
 ~~~~~~~~~~~~
 
 The slice keeps 32 line slots, slot = line mod 32, each with a valid bit, line tag, frame bit and a count
-of headers. Tile t puts its header byte at byte h = (t mod 64) >> 1 of its line's half line (bits 8h+7 to
+of headers (every header byte counts, a repeated tile's too). Tile t puts its header byte at byte h = (t mod 64) >> 1 of its line's half line (bits 8h+7 to
 8h). A line is written back as one kind 1 transfer in three cases:
 
 #. its count reaches 32;
@@ -568,8 +568,8 @@ open transfer the ring raises the request at the ``clk_ring`` edge after the one
 ``ring_update``, and the core loads at the third ``clk_core`` edge after that, or at the fourth when the
 request changes too close to a ``clk_core`` edge for the synchronizer to take it there. The core copy
 therefore changes within two ``clk_ring`` cycles after the sampling edge. A transfer closes within 10
-``clk_ring`` cycles. A ``ring_update`` during an open
-transfer is kept and sent by the next transfer, so the core always ends with the last update.
+``clk_ring`` cycles of the edge that raises its request. A ``ring_update`` during an open transfer is kept
+and sent by the next transfer, so the core always ends with the last update.
 
 The core loads only on a rising request, so a ring reset, which only lowers the request, loads nothing.
 When the core leaves reset it raises a reload request, and the ring answers with a transfer of its update
