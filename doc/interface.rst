@@ -390,13 +390,17 @@ runs, while the core is in reset too, and so must ``cmpK_valid``. Their value is
 ``cmpK_valid`` is low. A free entry of the input stage loads the port in every cycle, and these
 flip-flops are on ``VDD``, so an unknown value there would leave always-on flip-flops unknown after reset.
 
-A ring update that clears ``codec_enable`` or the stream's enable, or sets ``slice_reset``, stops the
-stream also in the middle of a tile. The transfers at the first and second ``clk_core`` edges after the
-core loads the update are still taken, because ``cmpK_ready`` is a register behind the registered stream
-state, and every transfer from the third edge on is refused. The load edge is given in Configuration
-crossing. The beats of a tile already taken then wait in the input stage or in the slice until the
-stream is enabled again, and the codec does not report idle. The codec must therefore be disabled only
-after the last beat of a frame on every stream.
+A ring update that clears ``codec_enable`` or the stream's enable, or sets ``slice_reset``, closes the
+stream at ``cmpK_ready`` only, also in the middle of a tile. The transfers at the first and second
+``clk_core`` edges after the core loads the update are still taken, because ``cmpK_ready`` is a register
+behind the registered stream state, and every transfer from the third edge on is refused. The load edge is
+given in Configuration crossing. After ``codec_enable`` or the stream's enable is cleared, every beat that
+the top has taken, in the input stage and on stream 2 in the leg buffer, and the end-of-frame marker still
+go to the slices. A frame whose last beat was taken before the disable therefore ends, is written and
+answered, and sets ``frame_done``, and ``idle`` reads 1 afterwards. A disable in mid-frame pauses the
+stream until it is enabled again. A tile cut in mid-tile waits in its slice for its remaining beats, and
+the codec does not report idle meanwhile. For the codec-off sequence the codec is disabled only after the
+last beat of a frame on every stream.
 
 Frames and base addresses
 -------------------------
@@ -551,6 +555,18 @@ capture shows a snapshot at most 16 ``clk_ring`` cycles old, and an event that h
 ``clk_ring`` cycles before a capture is reported by that capture or an earlier one. A sticky bit is
 reported by one capture and then cleared.
 
+In captures after the edge that samples a ``ring_update``, and after the edge at which the ring requests
+the reload that follows a core reset, ``idle`` reads 0 until the ring has loaded two snapshots after it saw
+the core acknowledge that transfer. The second of them is taken after the core's load, so a capture after
+a ring update reads ``idle`` 1 only once the codec is idle with the update loaded. The tile counts and
+event bits are not held back.
+
+The ring follows the core's reset through a two-flop synchronizer on ``clk_ring``. A capture sampled five
+or more ``clk_ring`` cycles after the core enters reset, and before the ring sees it leave reset, shows
+``tile_count`` and ``idle`` as 0, and no snapshot is loaded in that time. Event bits that reached the ring
+before the reset are kept until a capture reports them. A core reset shorter than about one ``clk_ring``
+period can pass without the ring seeing it, and the snapshots after it then carry the cleared counts.
+
 Configuration crossing
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -600,8 +616,10 @@ Concurrent requests
        even number of cycles after a tile's last row, so this occurs only when the rows slip.
    * - a ring update during traffic
      - New bases take effect at the next frame boundary of each stream, as stated in Frames and base
-       addresses. ``clamp_enable`` and ``slice_reset`` take effect when the core loads them, and a
-       stream refuses beats from the third ``clk_core`` edge after the load of a disable.
+       addresses. A stream refuses beats from the third ``clk_core`` edge after the load of a disable,
+       and what the top has already taken still reaches the slices (Compositor streams).
+       ``clamp_enable`` and ``slice_reset`` act one edge after the load and must be set only while the
+       codec is idle (Resets).
    * - ``clamp_enable`` and ``slice_reset`` loaded together
      - The clamps and the slice reset act at the same edge, one cycle after the load.
    * - ``ring_capture`` with ``ring_shift``
@@ -645,17 +663,20 @@ transfer while the logic behind it is in reset.
      - The top's core logic and the six slices are reset. ``cmpK_ready``, ``axiK_awvalid``,
        ``axiK_wvalid`` and ``axiK_bready`` are low, every tile and write in flight is lost, and the frame
        in progress is abandoned. The core copy returns to its defaults, and the status counters and event
-       bits in the core are cleared. The ring keeps its registers. When the core leaves reset it requests a
-       reload, and within 24 ``clk_ring`` cycles the core copy equals the ring's update registers.
+       bits in the core are cleared. The ring keeps its registers, and its status shows the reset as
+       stated in Status bits. When the core leaves reset it requests a reload, and within 24 ``clk_ring``
+       cycles the core copy equals the ring's update registers. After a core reset the compositor starts
+       each stream with beat 0 of a tile.
    * - ``rst_ring_n`` alone
      - ``sr``, the update registers and the ring's status registers return to their defaults, and events
        not yet captured are lost. The core keeps its copy, ``clamp_enable`` and ``slice_reset``
        included, and traffic continues. A transfer open at the reset leaves the core with either the old
        or the new word, complete.
    * - ``slice_reset`` set (or ``rst_n`` of one slice)
-     - The slices behave as in Slice reset and enable. In the top, ``slice_reset`` must be set only while
-       ``idle`` is 1. With traffic in flight an open AXI4 burst and the frame state are not specified, and
-       only a core reset restores a defined state.
+     - The slices behave as in Slice reset and enable. In the top, ``slice_reset`` and ``clamp_enable``
+       must be set only while the codec is idle, once ``idle`` has read 1 with the streams closed
+       (Codec-off sequence), because either can cut a burst in flight. With traffic in flight an open
+       AXI4 burst and the frame state are not specified, and only a core reset restores a defined state.
 
 ``rst_core_n`` is also the reset of the attached AXI4 interconnect, since a core reset drops
 ``awvalid`` and ``wvalid`` in the middle of a burst. The integration resets both together, or asserts
@@ -735,8 +756,10 @@ update, and each step waits for the previous one to reach the core.
      - ``codec_enable`` 1
      - beats are accepted once the clear has finished
 
-Steps 3 and 4 of the entry may be one update, and so may steps 3 and 4 of the exit, because the clamps
-and the slice reset act at the same edge and the slice outputs are zero on both sides of it. While the
+The captures of entry step 2 may start right after the update of step 1, because ``idle`` reads 0 until a
+snapshot taken after the core's load of that update has reached the ring (Status bits). Steps 3 and 4 of
+the entry may be one update, and so may steps 3 and 4 of the exit, because the clamps and the slice reset
+act at the same edge and the slice outputs are zero on both sides of it. While the
 rail is off the slice outputs are unknown and the clamps hold their top side at 0.
 
 Test mode
