@@ -73,7 +73,8 @@ The palette form is a bit stream of eight row segments, row 0 first. A row segme
 #. a 4-bit index for each run start of the row, in ascending x;
 #. a 32-bit literal for each new colour or escape of the row, in ascending x.
 
-Stream bit j is bit (j mod 256) of word (j div 256). Bits past the end of the stream are zero. The size
+Each index and literal enters the stream least significant bit first. Stream bit j is bit (j mod 256) of
+word (j div 256). Bits past the end of the stream are zero. The size
 of the stream is
 
    B = 64 + 4K + 32(N + E) bits,
@@ -338,6 +339,16 @@ keeps the reads in opposite phase to the writes whatever the gaps in the input.
 
 The row FIFO holds exactly 6 rows. A deeper FIFO would let more rows queue ahead of a tile's last beat
 and add a cycle of latency for each further row.
+
+In the top the write merge raises a slice's ``out_ready`` only in the cycle after its grant, and grants a
+slice's next transfer only in the cycle after the last beat of its previous one, so every burst, header
+line and marker waits one cycle at ``out_*``. This counts as back-pressure. From a tile's last compositor
+beat to its last W beat the top adds at least 3 cycles to the slice's latency (input stage, grant, W
+buffer), 4 on stream 2, with ``awready`` and ``wready`` high and the other slice of the pair not writing.
+It adds exactly that when no earlier transfer of the same slice is still delayed by its own grant. Earlier
+transfers that are, such as a header line or marker of the same slice that goes first, add further cycles,
+and where the transfers of a slice fill ``out_*``, as in a run of frames of one tile, the delay reaches the
+slice's input.
 
 Slice units
 -----------
