@@ -569,11 +569,11 @@ Top units
    * - configuration ring
      - ``ptc_ring``, ``u_ring``, ``ptc_config``, ``u_config``
      - shift, update and capture registers on ``clk_ring``, core copy of the configuration and status
-       snapshots on ``clk_core``, both crossings
+       snapshots on ``clk_core``, both crossings, the ring's view of the core reset
    * - power control and clamps
      - ``ptc_pwrctl``, ``u_pwrctl``, ``ptc_clamp``
-     - clamp enable copies, slice reset and slice enable in registers of each slice's own, one clamp
-       gate on every slice output
+     - stream active flags, clamp enable copies, slice reset and slice enable in registers of each
+       slice's own, one clamp gate on every slice output
    * - resets and synchronizers
      - ``ptc_rst_sync``, ``ptc_sync``
      - reset synchronizers of both domains, two-flop synchronizers of the crossings
@@ -681,6 +681,27 @@ pointer. Its outputs come from its entries through a 3:1 multiplexer selected by
 
 ``bready`` is a flip-flop.
 
+A stream's active flag is a register of ``ptc_pwrctl``, set while the core copy holds ``codec_enable``
+and the stream's enable and not ``slice_reset``, and it acts only on the ready of the stream's input
+stage. Each slice's ``cfg_enable`` is a register of its clamp bank loaded from the bank's reset copy
+alone, so it is high whenever the core is out of reset. A disable therefore closes a stream only at
+``cmpK_ready``, and the beats in its input stage and leg buffer and its end-of-frame marker still
+reach the slices.
+
+The codec idle flag is a register of ``ptc_top``, the AND of the core's reset copy, every slice's
+``sts_idle`` behind its clamp, every steering unit's idle and every write merge's idle. The slices'
+``sts_idle`` is registered once in the top, and so is the steering's idle, so a beat that passes from the
+steering into an idle slice is seen by one of the two in every cycle. The merge's idle is taken from its
+registers directly.
+
+``ptc_ring`` keeps the status in registers of its own, the event bits ORed in until a capture and the
+counts and idle replaced by each snapshot. From a ``ring_update`` or the start of a reload, the idle bit
+that the ring shows is held at 0 until the second snapshot loaded after the ring saw the core's
+acknowledge of that transfer. The first may have been taken before the core's load, and the core takes
+the second only after the ring acknowledged the first, so after the load. The core's reset copy reaches
+``clk_ring`` through a two-flop synchronizer. While the synchronized copy is low the counts and idle are
+held at 0 and no snapshot is loaded, and the event bits stay until a capture.
+
 Clocks, resets and modes
 ------------------------
 
@@ -703,10 +724,11 @@ Clocks, resets and modes
 
 ``clk_core`` clocks the slices and the top's core logic. ``clk_ring`` clocks only the ring. The two are
 asynchronous and meet only in two-flop synchronizers (``ptc_sync``) that carry the four-phase request and
-acknowledge of each crossing. The configuration word and the status snapshot cross as held buses
-qualified by their request, stable from the request's rise until the acknowledge returns. Paths
-between the clocks are therefore bounded by a maximum delay of one ``clk_core`` period without a hold
-check, rather than cut, so that the skew of a held bus stays below the synchronizer delay.
+acknowledge of each crossing and the core's reset copy into the ring. The configuration word and the
+status snapshot cross as held buses qualified by their request, stable from the request's rise until the
+acknowledge returns. Paths between the clocks are therefore bounded by a maximum delay of one ``clk_core``
+period without a hold check, rather than cut, so that the skew of a held bus stays below the synchronizer
+delay.
 
 Setup uncertainty is 30 ps and hold uncertainty 10 ps. Setup is closed at SS, 0.63 V, 100 C, and hold at
 SS and FF, both with 5% OCV. The ``codec_off`` mode holds the clamp enable at 1 by case analysis, and
@@ -766,15 +788,15 @@ each.
      - the head fields and header strobes of that slice in ``u_axiK`` (``head_rst_n``), which stand by
        their own slice
 
-While its copy is asserted, a cluster holds the ready and valid signals at its ports low, so it
-neither offers nor accepts a transfer. The core is in reset from the second rising edge
-of ``clk_core`` after ``rst_core_n`` falls, because the copies fall at the first. It leaves reset at the
-third edge after the pin rises, when the copies rise, so the first edge at which its registers load is
-the fourth. Each slice's ``rst_n`` and ``cfg_enable`` are registers of its clamp bank. ``rst_n`` is low
-while the bank's copy is asserted or the core copy of ``slice_reset`` is 1, so the slices follow the core
-one edge later. After a core reset ``slice_reset`` is 1 by default until the reload from the ring, which
-keeps the slices in reset until then. What each reset does at the ports is specified in the interface
-specification.
+While its copy is asserted, a cluster holds the ready and valid signals at its ports low, so it neither
+offers nor accepts a transfer. The core is in reset from the second rising edge of ``clk_core`` after
+``rst_core_n`` falls, because the copies fall at the first. It leaves reset at the third edge after the
+pin rises, when the copies rise, so the first edge at which its registers load is the fourth. Each slice's
+``rst_n`` and ``cfg_enable`` are registers of its clamp bank. ``rst_n`` is low while the bank's copy is
+asserted or the core copy of ``slice_reset`` is 1, and ``cfg_enable`` is low only while the bank's copy is
+asserted, so the slices follow the core one edge later. After a core reset ``slice_reset`` is 1 by default
+until the reload from the ring, which keeps the slices in reset until then. What each reset does at the
+ports is specified in the interface specification.
 
 Power intent
 ------------
