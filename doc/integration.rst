@@ -126,12 +126,16 @@ Clocks
      - 0.943 ns
      - 10.0 ns
      - runs during and after reset, because every reset acts on its edges, and during the slice reset
-       of the codec-off exit
+       of the codec-off exit. It may stop while the codec is idle, also while ``VDDC`` is off, and a ring
+       update made meanwhile is loaded when it runs again.
    * - ``clk_ring``
      - 5.0 ns
      - 5.0 ns
      - 10.0 ns
-     - asynchronous to ``clk_core``, runs during and after ``rst_ring_n``
+     - asynchronous to ``clk_core``, runs during and after ``rst_ring_n``. It may stop between ring
+       accesses once the edge after the one that samples ``ring_update`` has passed, if the previous
+       transfer had closed by then (interface, Configuration crossing). The reload after a core reset
+       waits for it.
 
 The periods and modes are those of Edelweissa-PTC specification, Clocks, resets and modes. The block's
 constraints (``constraints/ptc_top.func.sdc``, ``ptc_top.codec_off.sdc``, ``ptc_top.shift.sdc``) hold 30
@@ -269,9 +273,9 @@ sequence.
 
 A ring write shifts 198 bits and strobes ``ring_update``, 199 ``clk_ring`` cycles or about 1.0 us. The
 core copy changes within two ``clk_ring`` cycles after the edge that samples ``ring_update``, and the
-transfer closes within 10 (interface, Configuration crossing). The clamp enable copies, each slice's
-``rst_n`` and its ``cfg_enable`` are registers loaded from the core copy, so the clamps and the slice reset
-act at the first ``clk_core`` edge after the load (interface, Concurrent requests, and ``ptc_pwrctl``).
+transfer closes within 10 (interface, Configuration crossing). The clamp enable copies and each slice's
+``rst_n`` are registers loaded from the core copy, so the clamps and the slice reset act at the first
+``clk_core`` edge after the load (interface, Concurrent requests, and ``ptc_pwrctl``).
 A status read strobes ``ring_capture`` and shifts out 55 bits, 56 ``clk_ring`` cycles.
 
 .. list-table::
