@@ -683,10 +683,9 @@ pointer. Its outputs come from its entries through a 3:1 multiplexer selected by
 
 A stream's active flag is a register of ``ptc_pwrctl``, set while the core copy holds ``codec_enable``
 and the stream's enable and not ``slice_reset``, and it acts only on the ready of the stream's input
-stage. Each slice's ``cfg_enable`` is a register of its clamp bank loaded from the bank's reset copy
-alone, so it is high whenever the core is out of reset. A disable therefore closes a stream only at
-``cmpK_ready``, and the beats in its input stage and leg buffer and its end-of-frame marker still
-reach the slices.
+stage. Each slice's ``cfg_enable`` follows only the core reset (Clocks, resets and modes), so a disable
+closes a stream only at ``cmpK_ready``, and the beats in its input stage and leg buffer and its
+end-of-frame marker still reach the slices.
 
 The codec idle flag is a register of ``ptc_top``, the AND of the core's reset copy, every slice's
 ``sts_idle`` behind its clamp, every steering unit's idle and every write merge's idle. The slices'
