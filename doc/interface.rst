@@ -450,8 +450,8 @@ burst and each header line becomes one write, at the address given in the specif
 The AW outputs come from one of three registers through a 3:1 multiplexer, and ``wdata``, ``wstrb`` and
 ``wlast`` from one of three registers through a 3:1 multiplexer, each selected by a register, so no input
 reaches an AW or W output through logic alone. ``wvalid`` and ``awvalid`` are registers. A write's AW is
-presented no later than its first W beat, in the same cycle or earlier, and never waits for ``wvalid``
-or ``wready``. Its W beats follow on consecutive cycles while ``wready`` is high, and W bursts are never
+presented no later than its first W beat, in the same cycle or earlier, and never waits for ``wvalid`` or
+``wready``. Its W beats follow on consecutive cycles while ``wready`` is high, and W bursts are never
 interleaved. While ``awready`` and ``wready`` are high and the next write is waiting at the other slice,
 it follows the previous one on W without an idle cycle, also after a one-beat write. The merge grants a
 slice's next burst only in the cycle after the last beat of its previous one, so with ``awready`` and
@@ -461,9 +461,10 @@ follow back to back, those of two writes of one slice included. A slave that tak
 first W beat of that write has appeared is served without a deadlock, but can see an idle W cycle after a
 one-beat write. Up to three AWs and three W beats wait at the port while ``awready`` or ``wready`` is low.
 At most 63 writes of one ID are outstanding, each counted from its grant, before its AW is presented, to
-its response, and a slice's next write waits while it has 63. ``bready`` is high whenever the core is out of reset. A response with ``bresp`` not
-zero sets the port's error bit, the write still counts as answered, and coding continues. The tile counter
-of port K counts tile bursts whose last W beat has been transferred.
+its response, and a slice's next write waits while it has 63. ``bready`` is high whenever the core is out
+of reset. A response with ``bresp`` not zero sets the port's error bit, the write still counts as
+answered, and coding continues. The tile counter of port K counts tile bursts whose last W beat has been
+transferred.
 
 ``axiK_awready``, ``axiK_wready`` and ``axiK_bvalid`` must be known (0 or 1) in every cycle in which
 ``clk_core`` runs and the core is out of reset, whatever ``awvalid`` and ``wvalid`` are. The two ready
