@@ -158,8 +158,9 @@ Header lines
 ~~~~~~~~~~~~
 
 The slice keeps 32 line slots, slot = line mod 32, each with a valid bit, line tag, frame bit and a count
-of headers (every header byte counts, a repeated tile's too). Tile t puts its header byte at byte h = (t mod 64) >> 1 of its line's half line (bits 8h+7 to
-8h). A line is written back as one kind 1 transfer in three cases:
+of headers (every header byte counts, a repeated tile's too). Tile t puts its header byte at byte
+h = (t mod 64) >> 1 of its line's half line (bits 8h+7 to 8h). A line is written back as one kind 1
+transfer in three cases:
 
 #. its count reaches 32;
 #. a tile of another line or frame needs its slot, and the line is written back before the new byte;
