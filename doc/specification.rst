@@ -344,11 +344,11 @@ In the top the write merge raises a slice's ``out_ready`` only in the cycle afte
 slice's next transfer only in the cycle after the last beat of its previous one, so every burst, header
 line and marker waits one cycle at ``out_*``. This counts as back-pressure. From a tile's last compositor
 beat to its last W beat the top adds at least 3 cycles to the slice's latency (input stage, grant, W
-buffer), 4 on stream 2, with ``awready`` and ``wready`` high and the other slice of the pair not writing.
-It adds exactly that when no earlier transfer of the same slice is still delayed by its own grant. Earlier
-transfers that are, such as a header line or marker of the same slice that goes first, add further cycles,
-and where the transfers of a slice fill ``out_*``, as in a run of frames of one tile, the delay reaches the
-slice's input.
+buffer), 4 on stream 2, with ``awready`` and ``wready`` high, the other slice of the pair not writing and
+the slice taking the tile's last beat as soon as it is offered. It adds exactly that when no earlier
+transfer of the same slice is still delayed by its own grant. Earlier transfers that are, such as a header
+line or marker of the same slice that goes first, add further cycles, and where the transfers of a slice
+fill ``out_*``, as in a run of frames of one tile, the delay reaches the slice's input.
 
 Slice units
 -----------
