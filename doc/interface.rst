@@ -158,8 +158,9 @@ Header lines
 ~~~~~~~~~~~~
 
 The slice keeps 32 line slots, slot = line mod 32, each with a valid bit, line tag, frame bit and a count
-of headers. Tile t puts its header byte at byte h = (t mod 64) >> 1 of its line's half line (bits 8h+7 to
-8h). A line is written back as one kind 1 transfer in three cases:
+of headers (every header byte counts, a repeated tile's too). Tile t puts its header byte at byte
+h = (t mod 64) >> 1 of its line's half line (bits 8h+7 to 8h). A line is written back as one kind 1
+transfer in three cases:
 
 #. its count reaches 32;
 #. a tile of another line or frame needs its slot, and the line is written back before the new byte;
@@ -390,13 +391,17 @@ runs, while the core is in reset too, and so must ``cmpK_valid``. Their value is
 ``cmpK_valid`` is low. A free entry of the input stage loads the port in every cycle, and these
 flip-flops are on ``VDD``, so an unknown value there would leave always-on flip-flops unknown after reset.
 
-A ring update that clears ``codec_enable`` or the stream's enable, or sets ``slice_reset``, stops the
-stream also in the middle of a tile. The transfers at the first and second ``clk_core`` edges after the
-core loads the update are still taken, because ``cmpK_ready`` is a register behind the registered stream
-state, and every transfer from the third edge on is refused. The load edge is given in Configuration
-crossing. The beats of a tile already taken then wait in the input stage or in the slice until the
-stream is enabled again, and the codec does not report idle. The codec must therefore be disabled only
-after the last beat of a frame on every stream.
+A ring update that clears ``codec_enable`` or the stream's enable, or sets ``slice_reset``, closes the
+stream at ``cmpK_ready`` only, also in the middle of a tile. The transfers at the first and second
+``clk_core`` edges after the core loads the update are still taken, because ``cmpK_ready`` is a register
+behind the registered stream state, and every transfer from the third edge on is refused. The load edge is
+given in Configuration crossing. After ``codec_enable`` or the stream's enable is cleared, every beat that
+the top has taken, in the input stage and on stream 2 in the leg buffer, and the end-of-frame marker still
+go to the slices. A frame whose last beat was taken before the disable therefore ends, is written and
+answered, and sets ``frame_done``, and ``idle`` reads 1 afterwards. A disable in mid-frame pauses the
+stream until it is enabled again. A tile cut in mid-tile waits in its slice for its remaining beats, and
+the codec does not report idle meanwhile. For the codec-off sequence the codec is disabled only after the
+last beat of a frame on every stream.
 
 Frames and base addresses
 -------------------------
@@ -446,19 +451,21 @@ burst and each header line becomes one write, at the address given in the specif
 The AW outputs come from one of three registers through a 3:1 multiplexer, and ``wdata``, ``wstrb`` and
 ``wlast`` from one of three registers through a 3:1 multiplexer, each selected by a register, so no input
 reaches an AW or W output through logic alone. ``wvalid`` and ``awvalid`` are registers. A write's AW is
-presented no later than its first W beat, in the same cycle or earlier, and never waits for ``wvalid``
-or ``wready``. Its W beats follow on consecutive cycles while ``wready`` is high, and W bursts are never
+presented no later than its first W beat, in the same cycle or earlier, and never waits for ``wvalid`` or
+``wready``. Its W beats follow on consecutive cycles while ``wready`` is high, and W bursts are never
 interleaved. While ``awready`` and ``wready`` are high and the next write is waiting at the other slice,
-it follows the previous one on W without an idle cycle, also after a one-beat write. Two writes of the
-same slice are never back to back. The merge grants a slice's next burst only in the cycle after the last
-beat of its previous one, so with ``wready`` high at least one idle W cycle lies between them, and exactly
-one when the second was already waiting. A slave that takes
-an AW only after the first W beat of that write has appeared is served without a deadlock, but can see an
-idle W cycle after a one-beat write. Up to three AWs and three W beats wait at the port while ``awready``
-or ``wready`` is low. At most 63 writes of one ID are outstanding, and a slice's next write
-waits while it has 63. ``bready`` is high whenever the core is out of reset. A response with ``bresp`` not
-zero sets the port's error bit, the write still counts as answered, and coding continues. The tile counter
-of port K counts tile bursts whose last W beat has been transferred.
+it follows the previous one on W without an idle cycle, also after a one-beat write. The merge grants a
+slice's next burst only in the cycle after the last beat of its previous one, so with ``awready`` and
+``wready`` high at least one idle W cycle lies between two writes of one slice, and exactly one when the
+second was already waiting. Beats that waited in the W buffer behind a low ``awready`` or ``wready`` can
+follow back to back, those of two writes of one slice included. A slave that takes an AW only after the
+first W beat of that write has appeared is served without a deadlock, but can see an idle W cycle after a
+one-beat write. Up to three AWs and three W beats wait at the port while ``awready`` or ``wready`` is low.
+At most 63 writes of one ID are outstanding, each counted from its grant, before its AW is presented, to
+its response, and a slice's next write waits while it has 63. ``bready`` is high whenever the core is out
+of reset. A response with ``bresp`` not zero sets the port's error bit, the write still counts as
+answered, and coding continues. The tile counter of port K counts tile bursts whose last W beat has been
+transferred.
 
 ``axiK_awready``, ``axiK_wready`` and ``axiK_bvalid`` must be known (0 or 1) in every cycle in which
 ``clk_core`` runs and the core is out of reset, whatever ``awvalid`` and ``wvalid`` are. The two ready
@@ -550,6 +557,18 @@ capture shows a snapshot at most 16 ``clk_ring`` cycles old, and an event that h
 ``clk_ring`` cycles before a capture is reported by that capture or an earlier one. A sticky bit is
 reported by one capture and then cleared.
 
+In captures after the edge that samples a ``ring_update``, and after the edge at which the ring requests
+the reload that follows a core reset, ``idle`` reads 0 until the ring has loaded two snapshots after it saw
+the core acknowledge that transfer. The second of them is taken after the core's load, so a capture after
+a ring update reads ``idle`` 1 only once the codec is idle with the update loaded. The tile counts and
+event bits are not held back.
+
+The ring follows the core's reset through a two-flop synchronizer on ``clk_ring``. A capture sampled five
+or more ``clk_ring`` cycles after the core enters reset, and before the ring sees it leave reset, shows
+``tile_count`` and ``idle`` as 0, and no snapshot is loaded in that time. Event bits that reached the ring
+before the reset are kept until a capture reports them. A core reset shorter than about one ``clk_ring``
+period can pass without the ring seeing it, and the snapshots after it then carry the cleared counts.
+
 Configuration crossing
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -567,8 +586,8 @@ open transfer the ring raises the request at the ``clk_ring`` edge after the one
 ``ring_update``, and the core loads at the third ``clk_core`` edge after that, or at the fourth when the
 request changes too close to a ``clk_core`` edge for the synchronizer to take it there. The core copy
 therefore changes within two ``clk_ring`` cycles after the sampling edge. A transfer closes within 10
-``clk_ring`` cycles. A ``ring_update`` during an open
-transfer is kept and sent by the next transfer, so the core always ends with the last update.
+``clk_ring`` cycles of the edge that raises its request. A ``ring_update`` during an open transfer is kept
+and sent by the next transfer, so the core always ends with the last update.
 
 The core loads only on a rising request, so a ring reset, which only lowers the request, loads nothing.
 When the core leaves reset it raises a reload request, and the ring answers with a transfer of its update
@@ -599,8 +618,10 @@ Concurrent requests
        even number of cycles after a tile's last row, so this occurs only when the rows slip.
    * - a ring update during traffic
      - New bases take effect at the next frame boundary of each stream, as stated in Frames and base
-       addresses. ``clamp_enable`` and ``slice_reset`` take effect when the core loads them, and a
-       stream refuses beats from the third ``clk_core`` edge after the load of a disable.
+       addresses. A stream refuses beats from the third ``clk_core`` edge after the load of a disable,
+       and what the top has already taken still reaches the slices (Compositor streams).
+       ``clamp_enable`` and ``slice_reset`` act one edge after the load and must be set only while the
+       codec is idle (Resets).
    * - ``clamp_enable`` and ``slice_reset`` loaded together
      - The clamps and the slice reset act at the same edge, one cycle after the load.
    * - ``ring_capture`` with ``ring_shift``
@@ -644,17 +665,20 @@ transfer while the logic behind it is in reset.
      - The top's core logic and the six slices are reset. ``cmpK_ready``, ``axiK_awvalid``,
        ``axiK_wvalid`` and ``axiK_bready`` are low, every tile and write in flight is lost, and the frame
        in progress is abandoned. The core copy returns to its defaults, and the status counters and event
-       bits in the core are cleared. The ring keeps its registers. When the core leaves reset it requests a
-       reload, and within 24 ``clk_ring`` cycles the core copy equals the ring's update registers.
+       bits in the core are cleared. The ring keeps its registers, and its status shows the reset as
+       stated in Status bits. When the core leaves reset it requests a reload, and within 24 ``clk_ring``
+       cycles the core copy equals the ring's update registers. After a core reset the compositor starts
+       each stream with beat 0 of a tile.
    * - ``rst_ring_n`` alone
      - ``sr``, the update registers and the ring's status registers return to their defaults, and events
        not yet captured are lost. The core keeps its copy, ``clamp_enable`` and ``slice_reset``
        included, and traffic continues. A transfer open at the reset leaves the core with either the old
        or the new word, complete.
    * - ``slice_reset`` set (or ``rst_n`` of one slice)
-     - The slices behave as in Slice reset and enable. In the top, ``slice_reset`` must be set only while
-       ``idle`` is 1. With traffic in flight an open AXI4 burst and the frame state are not specified, and
-       only a core reset restores a defined state.
+     - The slices behave as in Slice reset and enable. In the top, ``slice_reset`` and ``clamp_enable``
+       must be set only while the codec is idle, once ``idle`` has read 1 with the streams closed
+       (Codec-off sequence), because either can cut a burst in flight. With traffic in flight an open
+       AXI4 burst and the frame state are not specified, and only a core reset restores a defined state.
 
 ``rst_core_n`` is also the reset of the attached AXI4 interconnect, since a core reset drops
 ``awvalid`` and ``wvalid`` in the middle of a burst. The integration resets both together, or asserts
@@ -734,8 +758,10 @@ update, and each step waits for the previous one to reach the core.
      - ``codec_enable`` 1
      - beats are accepted once the clear has finished
 
-Steps 3 and 4 of the entry may be one update, and so may steps 3 and 4 of the exit, because the clamps
-and the slice reset act at the same edge and the slice outputs are zero on both sides of it. While the
+The captures of entry step 2 may start right after the update of step 1, because ``idle`` reads 0 until a
+snapshot taken after the core's load of that update has reached the ring (Status bits). Steps 3 and 4 of
+the entry may be one update, and so may steps 3 and 4 of the exit, because the clamps and the slice reset
+act at the same edge and the slice outputs are zero on both sides of it. While the
 rail is off the slice outputs are unknown and the clamps hold their top side at 0.
 
 Test mode

@@ -73,7 +73,8 @@ The palette form is a bit stream of eight row segments, row 0 first. A row segme
 #. a 4-bit index for each run start of the row, in ascending x;
 #. a 32-bit literal for each new colour or escape of the row, in ascending x.
 
-Stream bit j is bit (j mod 256) of word (j div 256). Bits past the end of the stream are zero. The size
+Each index and literal enters the stream least significant bit first. Stream bit j is bit (j mod 256) of
+word (j div 256). Bits past the end of the stream are zero. The size
 of the stream is
 
    B = 64 + 4K + 32(N + E) bits,
@@ -339,6 +340,16 @@ keeps the reads in opposite phase to the writes whatever the gaps in the input.
 The row FIFO holds exactly 6 rows. A deeper FIFO would let more rows queue ahead of a tile's last beat
 and add a cycle of latency for each further row.
 
+In the top the write merge raises a slice's ``out_ready`` only in the cycle after its grant, and grants a
+slice's next transfer only in the cycle after the last beat of its previous one, so every burst, header
+line and marker waits one cycle at ``out_*``. This counts as back-pressure. From a tile's last compositor
+beat to its last W beat the top adds at least 3 cycles to the slice's latency (input stage, grant, W
+buffer), 4 on stream 2, with ``awready`` and ``wready`` high, the other slice of the pair not writing and
+the slice taking the tile's last beat as soon as it is offered. It adds exactly that when no earlier
+transfer of the same slice is still delayed by its own grant. Earlier transfers that are, such as a header
+line or marker of the same slice that goes first, add further cycles, and where the transfers of a slice
+fill ``out_*``, as in a run of frames of one tile, the delay reaches the slice's input.
+
 Slice units
 -----------
 
@@ -558,11 +569,11 @@ Top units
    * - configuration ring
      - ``ptc_ring``, ``u_ring``, ``ptc_config``, ``u_config``
      - shift, update and capture registers on ``clk_ring``, core copy of the configuration and status
-       snapshots on ``clk_core``, both crossings
+       snapshots on ``clk_core``, both crossings, the ring's view of the core reset
    * - power control and clamps
      - ``ptc_pwrctl``, ``u_pwrctl``, ``ptc_clamp``
-     - clamp enable copies, slice reset and slice enable in registers of each slice's own, one clamp
-       gate on every slice output
+     - stream active flags, clamp enable copies, slice reset and slice enable in registers of each
+       slice's own, one clamp gate on every slice output
    * - resets and synchronizers
      - ``ptc_rst_sync``, ``ptc_sync``
      - reset synchronizers of both domains, two-flop synchronizers of the crossings
@@ -670,6 +681,26 @@ pointer. Its outputs come from its entries through a 3:1 multiplexer selected by
 
 ``bready`` is a flip-flop.
 
+A stream's active flag is a register of ``ptc_pwrctl``, set while the core copy holds ``codec_enable``
+and the stream's enable and not ``slice_reset``, and it acts only on the ready of the stream's input
+stage. Each slice's ``cfg_enable`` follows only the core reset (Clocks, resets and modes), so a disable
+closes a stream only at ``cmpK_ready``, and the beats in its input stage and leg buffer and its
+end-of-frame marker still reach the slices.
+
+The codec idle flag is a register of ``ptc_top``, the AND of the core's reset copy, every slice's
+``sts_idle`` behind its clamp, every steering unit's idle and every write merge's idle. The slices'
+``sts_idle`` is registered once in the top, and so is the steering's idle, so a beat that passes from the
+steering into an idle slice is seen by one of the two in every cycle. The merge's idle is taken from its
+registers directly.
+
+``ptc_ring`` keeps the status in registers of its own, the event bits ORed in until a capture and the
+counts and idle replaced by each snapshot. From a ``ring_update`` or the start of a reload, the idle bit
+that the ring shows is held at 0 until the second snapshot loaded after the ring saw the core's
+acknowledge of that transfer. The first may have been taken before the core's load, and the core takes
+the second only after the ring acknowledged the first, so after the load. The core's reset copy reaches
+``clk_ring`` through a two-flop synchronizer. While the synchronized copy is low the counts and idle are
+held at 0 and no snapshot is loaded, and the event bits stay until a capture.
+
 Clocks, resets and modes
 ------------------------
 
@@ -692,10 +723,11 @@ Clocks, resets and modes
 
 ``clk_core`` clocks the slices and the top's core logic. ``clk_ring`` clocks only the ring. The two are
 asynchronous and meet only in two-flop synchronizers (``ptc_sync``) that carry the four-phase request and
-acknowledge of each crossing. The configuration word and the status snapshot cross as held buses
-qualified by their request, stable from the request's rise until the acknowledge returns. Paths
-between the clocks are therefore bounded by a maximum delay of one ``clk_core`` period without a hold
-check, rather than cut, so that the skew of a held bus stays below the synchronizer delay.
+acknowledge of each crossing and the core's reset copy into the ring. The configuration word and the
+status snapshot cross as held buses qualified by their request, stable from the request's rise until the
+acknowledge returns. Paths between the clocks are therefore bounded by a maximum delay of one ``clk_core``
+period without a hold check, rather than cut, so that the skew of a held bus stays below the synchronizer
+delay.
 
 Setup uncertainty is 30 ps and hold uncertainty 10 ps. Setup is closed at SS, 0.63 V, 100 C, and hold at
 SS and FF, both with 5% OCV. The ``codec_off`` mode holds the clamp enable at 1 by case analysis, and
@@ -755,15 +787,15 @@ each.
      - the head fields and header strobes of that slice in ``u_axiK`` (``head_rst_n``), which stand by
        their own slice
 
-While its copy is asserted, a cluster holds the ready and valid signals at its ports low, so it
-neither offers nor accepts a transfer. The core is in reset from the second rising edge
-of ``clk_core`` after ``rst_core_n`` falls, because the copies fall at the first. It leaves reset at the
-third edge after the pin rises, when the copies rise, so the first edge at which its registers load is
-the fourth. Each slice's ``rst_n`` and ``cfg_enable`` are registers of its clamp bank. ``rst_n`` is low
-while the bank's copy is asserted or the core copy of ``slice_reset`` is 1, so the slices follow the core
-one edge later. After a core reset ``slice_reset`` is 1 by default until the reload from the ring, which
-keeps the slices in reset until then. What each reset does at the ports is specified in the interface
-specification.
+While its copy is asserted, a cluster holds the ready and valid signals at its ports low, so it neither
+offers nor accepts a transfer. The core is in reset from the second rising edge of ``clk_core`` after
+``rst_core_n`` falls, because the copies fall at the first. It leaves reset at the third edge after the
+pin rises, when the copies rise, so the first edge at which its registers load is the fourth. Each slice's
+``rst_n`` and ``cfg_enable`` are registers of its clamp bank. ``rst_n`` is low while the bank's copy is
+asserted or the core copy of ``slice_reset`` is 1, and ``cfg_enable`` is low only while the bank's copy is
+asserted, so the slices follow the core one edge later. After a core reset ``slice_reset`` is 1 by default
+until the reload from the ring, which keeps the slices in reset until then. What each reset does at the
+ports is specified in the interface specification.
 
 Power intent
 ------------
