@@ -579,3 +579,13 @@ standard-cell area without the SRAMs. The record of each run is in the file name
      - 1,336 after pass 8; 48 shorts at sign-off
      - 63,031 cells at global route
      - top_exp_31.rst
+   * - slice-route-9
+     - ptc_slice
+     - sign-off, SIGNOFF PASS (slice-route-7 rebuilt from an empty build folder)
+     - +1.0
+     - 0
+     - +4.0
+     - 0
+     - 0
+     - 58,794 cells, 9,216
+     - slice_route_9.rst
