@@ -88,7 +88,11 @@ parasitics. Figures that rest on the SRAMs' typical-only models are estimates.
 Each check of the project's own has a `-bad` twin (or a bad run inside it) that must fail. The build folder
 `build/` may be a link to a cache folder; every stage reruns when the content of its inputs changes, never
 on a date alone. OpenROAD runs at a fixed thread count (8 for the slice's back end, 14 for the top's detailed routing, 4
-elsewhere) so that runs repeat exactly.
+elsewhere) so that runs repeat on one machine. On a new machine slice-route-9 matched slice-route-7 up
+to the global route but not in the detailed route (`runs/slice_route_9.rst`). The stage settings are in the flow's settings files
+(`flow/slice/settings.tcl`, `flow/top/settings.tcl`), which enter the stamps; the make rules pass only
+paths and a view's corner through the environment. The top's detailed route ends after pass 8 (`drt_end_iteration`) on 14 threads
+(`drt_threads`), and its ECO makes threshold swaps only (`eco_swaps_only`).
 
 Tools needed: the `signoff` command installed on this machine (the project's sign-off; only
 SIGNOFF PASS is signed off), Yosys with `read_slang`, OpenROAD with OpenSTA, Verilator, Icarus
