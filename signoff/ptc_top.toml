@@ -89,6 +89,11 @@ from = ["config_ack", "config_request", "reload_request", "status_ack", "status_
 reason = "four-phase requests and acknowledges of the configuration and status handshakes, each through a two-flop synchronizer"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_config.rst_n"]
+reason = "the core's reset copy into the ring, through a two-flop synchronizer, so that the ring's status shows the core reset"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_core_n"]
 to = ["u_rst_core.meta_n", "u_rst_core.sync_n"]
