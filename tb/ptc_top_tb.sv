@@ -9,7 +9,7 @@ module ptc_top_tb;
   localparam int MAX_BEATS = 4096;
   localparam int MAX_WRITES = 4096;
   localparam int MAX_BURSTS = 2048;
-  localparam int MAX_FRAMES = 4;
+  localparam int MAX_FRAMES = 16;
   localparam int QUEUE = 128;
   localparam int CLEAR_CYCLES = 256;
   localparam logic [197:0] RING_DEFAULTS = {2'b11, 196'd0};
@@ -156,6 +156,7 @@ module ptc_top_tb;
   bit aw_after_w = 1'b0;
   bit bases_at_port = 1'b0;
   int w_stall = 0;
+  bit w_closed [STREAMS];
   int b_delay_min = 4;
   int b_delay_max = 4;
   int gap_percent = 0;
@@ -182,6 +183,7 @@ module ptc_top_tb;
   // bench state
   int errors = 0;
   int cycle = 0;
+  int ring_edges = 0;
   int accept_from = NEVER;
   bit accept_forbidden = 1'b0;
   bit stream_blocked [STREAMS];
@@ -322,6 +324,10 @@ module ptc_top_tb;
 
   always @(posedge clk_core) begin
     cycle <= cycle + 1;
+  end
+
+  always @(posedge clk_ring) begin
+    ring_edges <= ring_edges + 1;
   end
 
   initial begin : watchdog
@@ -782,7 +788,7 @@ module ptc_top_tb;
 
         awready[k] <= aw_count[k] < QUEUE - 2 && random_below(3 + k, 100) >= aw_stall
                       && (!aw_after_w || w_starts[k] > aw_accepts[k]);
-        wready[k] <= random_below(3 + k, 100) >= w_stall;
+        wready[k] <= random_below(3 + k, 100) >= w_stall && !w_closed[k];
         if (!(bvalid[k] && !bready[k])) begin
           b_pick[k] = pick_response(k);
           if (b_pick[k] >= 0) begin
@@ -865,6 +871,42 @@ module ptc_top_tb;
     update_cycle = cycle;
     @(negedge clk_ring);
     ring_update = 1'b0;
+  endtask
+
+  // An update of the word in sr, sampled at the first clk_ring edge from now on. Returns that edge's
+  // number in ring_edges.
+  task automatic ring_update_now(output int update_edge);
+    ring_update = 1'b1;
+    @(posedge clk_ring);
+    update_cycle = cycle;
+    @(negedge clk_ring);
+    ring_update = 1'b0;
+    update_edge = ring_edges;
+  endtask
+
+  // A capture at clk_ring edge number capture_edge, or at the first edge after the next falling one if
+  // that is later, and the 55 shifts that bring the status out. The bits shifted in leave sr as the top
+  // 55 bits of the configuration word above zeros, so an update of sr keeps codec_enable, clamp_enable
+  // and slice_reset and disables every stream.
+  task automatic read_status(input int capture_edge);
+    logic [RING_BITS-1:0] word;
+    word = config_word();
+    @(negedge clk_ring);
+    while (ring_edges < capture_edge - 1) begin
+      @(negedge clk_ring);
+    end
+    ring_capture = 1'b1;
+    status_bits = '0;
+    for (int i = 0; i < STATUS_BITS; i++) begin
+      @(negedge clk_ring);
+      ring_capture = 1'b0;
+      status_bits[i] = ring_out;
+      ring_shift = 1'b1;
+      ring_in = word[RING_BITS - STATUS_BITS + i];
+    end
+    @(negedge clk_ring);
+    ring_shift = 1'b0;
+    ring_in = 1'b0;
   endtask
 
   task automatic settle();
@@ -1038,6 +1080,55 @@ module ptc_top_tb;
         end
       end
     end
+  endtask
+
+  // A frame of raw tiles first to first + count - 1 appended to stream k, with its writes at the bases
+  // of the ring configuration. The tiles lie in one header line and arrive in order, so each slice
+  // writes that line once, at the end of the frame. The streams take the new beats at once.
+  task automatic add_raw_frame(input int k, input int first, input int count);
+    logic [19:0] tile;
+    logic [2047:0] pixels;
+    logic [31:0] noise;
+    logic [511:0] header_data [2];
+    logic [63:0] header_strobe [2];
+    int parity;
+    int write;
+    if (stream_beats[k] + 4 * count > MAX_BEATS || slice_writes[2 * k] + 4 * count + 1 > MAX_WRITES
+        || slice_writes[2 * k + 1] + 4 * count + 1 > MAX_WRITES || first / 64 != (first + count - 1) / 64) begin
+      error_found($sformatf("stream %0d: no room for a raw frame of %0d tiles from tile %0d", k, count, first));
+      return;
+    end
+    for (int p = 0; p < 2; p++) begin
+      header_data[p] = '0;
+      header_strobe[p] = '0;
+    end
+    for (int i = 0; i < count; i++) begin
+      tile = 20'(first + i);
+      parity = int'(tile[0]);
+      for (int j = 0; j < 64; j++) begin
+        noise = random_next(7);
+        pixels[32 * j +: 32] = {noise[25:0], j[5:0]};
+      end
+      for (int b = 0; b < 4; b++) begin
+        write = (2 * k + parity) * MAX_WRITES + slice_writes[2 * k + parity];
+        exp_mem[write] = {8'h0, 40'(config_data_base[k]) * 40'd256 + 40'(tile) * 40'd256, b == 3 ? 16'h0103 : 16'h0003,
+                          {64{1'b1}}, pixels[512 * b +: 512]};
+        slice_writes[2 * k + parity] = slice_writes[2 * k + parity] + 1;
+        cmp_mem[k * MAX_BEATS + stream_beats[k] + 4 * i + b] = {10'b0, i == count - 1 && b == 3, 1'b0, tile, pixels[512 * b +: 512]};
+      end
+      header_data[parity][8 * (tile % 64) +: 8] = 8'hc7;
+      header_strobe[parity][tile % 64] = 1'b1;
+    end
+    for (int p = 0; p < 2; p++) begin
+      if (header_strobe[p] != '0) begin
+        write = (2 * k + p) * MAX_WRITES + slice_writes[2 * k + p];
+        exp_mem[write] = {8'h0, 40'(config_header_base[k]) * 40'd256 + 40'(first / 64) * 40'd64, 16'h0300,
+                          header_strobe[p], header_data[p]};
+        slice_writes[2 * k + p] = slice_writes[2 * k + p] + 1;
+      end
+    end
+    stream_beats[k] = stream_beats[k] + 4 * count;
+    study_case();
   endtask
 
   // bases of the ring updates that frames 2 and 3 of base_update must use
@@ -1783,6 +1874,380 @@ module ptc_top_tb;
     finish_run(1'b1);
   endtask
 
+  // Codec-off entry with the end of a frame still in the top. Every stream sends 40 raw tiles while the
+  // slaves take W in 3% of cycles, so the slices back up and the input stages fill. The disable
+  // (codec_enable 0, or every stream's enable 0) is shifted in during the frame and updated at the
+  // first clk_ring edge after the last beat of every stream. Each port's wready is held low from its
+  // stream's last beat until the core has loaded the update, so that the end of every frame, on stream
+  // 2 in its leg buffer too, is still in the top when the disable arrives. The pins do not show the
+  // input stage, so the check here is only that the last tile is not yet written. What the top has
+  // taken must still be coded, written and answered, every frame must end, and the captures from 17
+  // clk_ring edges after the update on must reach idle 1.
+  task automatic run_disable_in_frame(input bit by_codec);
+    string what;
+    int last [STREAMS];
+    int written [STREAMS];
+    bit done [STREAMS];
+    int delay_min;
+    int delay_max;
+    int waited;
+    int update_edge;
+    int polls;
+    bit ended;
+    what = by_codec ? "codec_enable 0" : "every stream enable 0";
+    delay_min = b_delay_min;
+    delay_max = b_delay_max;
+
+    // events of earlier frames read out
+    settle();
+    read_status(0);
+
+    // slow W, responses at once
+    w_stall = 97;
+    b_delay_min = 0;
+    b_delay_max = 0;
+    for (int k = 0; k < STREAMS; k++) begin
+      add_raw_frame(k, 0, 40);
+      last[k] = stream_beats[k];
+    end
+
+    // disable shifted in without an update
+    if (by_codec) begin
+      config_codec = 1'b0;
+    end else begin
+      for (int k = 0; k < STREAMS; k++) begin
+        config_enable[k] = 1'b0;
+      end
+    end
+    ring_access(1'b0, 1'b0);
+    for (int k = 0; k < STREAMS; k++) begin
+      if (beat_next[k] >= last[k]) begin
+        error_found($sformatf("stream %0d ended its frame before the shift of %s ended", k, what));
+      end
+    end
+
+    // update at the first clk_ring edge after the last beat of every stream
+    waited = 0;
+    ended = 1'b0;
+    while (!ended && waited < 40000) begin
+      @(negedge clk_core);
+      waited = waited + 1;
+      ended = 1'b1;
+      for (int k = 0; k < STREAMS; k++) begin
+        if (beat_next[k] >= last[k]) begin
+          w_closed[k] = 1'b1;
+        end else begin
+          ended = 1'b0;
+        end
+      end
+    end
+    if (!ended) begin
+      error_found($sformatf("the frame before %s did not reach its last beat", what));
+    end
+    ring_update_now(update_edge);
+    wait_after_load(0);
+    for (int k = 0; k < STREAMS; k++) begin
+      written[k] = tiles_written[k] - (tile_bursts[2 * k] + tile_bursts[2 * k + 1] - 40);
+      $display("%s: port %0d has written %0d of the frame's 40 tiles at the load", what, k, written[k]);
+      if (written[k] >= 40) begin
+        error_found($sformatf("port %0d wrote the whole frame before %s reached the core", k, what));
+      end
+      w_closed[k] = 1'b0;
+    end
+    w_stall = 0;
+
+    // captures until idle
+    read_status(update_edge + 17);
+    polls = 1;
+    for (int k = 0; k < STREAMS; k++) begin
+      done[k] = status_frame_done(k);
+    end
+    while (!status_idle() && polls < 12) begin
+      read_status(0);
+      polls = polls + 1;
+      for (int k = 0; k < STREAMS; k++) begin
+        done[k] = done[k] | status_frame_done(k);
+      end
+    end
+    for (int k = 0; k < STREAMS; k++) begin
+      if (!done[k]) begin
+        error_found($sformatf("stream %0d: no frame_done in %0d captures after %s, tile writes %0d of %0d, header writes %0d of %0d",
+                              k, polls, what, tile_next[2 * k] + tile_next[2 * k + 1], tile_bursts[2 * k] + tile_bursts[2 * k + 1],
+                              header_next[2 * k] + header_next[2 * k + 1], header_bursts[2 * k] + header_bursts[2 * k + 1]));
+      end
+    end
+    if (!status_idle()) begin
+      error_found($sformatf("%0d captures after %s with the frame's last beats in the top, none reads idle 1", polls, what));
+    end else begin
+      $display("%s: idle at capture %0d", what, polls);
+      if (!all_written()) begin
+        error_found($sformatf("idle reads 1 after %s with writes outstanding", what));
+      end
+      for (int k = 0; k < STREAMS; k++) begin
+        if (status_tiles(k) != tiles_written[k][15:0]) begin
+          error_found($sformatf("port %0d: tile_count %0d at idle after %s, expected %0d", k, status_tiles(k), what,
+                                tiles_written[k][15:0]));
+        end
+      end
+    end
+
+    // enabled again
+    if (by_codec) begin
+      config_codec = 1'b1;
+    end else begin
+      for (int k = 0; k < STREAMS; k++) begin
+        config_enable[k] = 1'b1;
+      end
+    end
+    ring_access(1'b1, 1'b1);
+    settle();
+    wait_written(20000);
+    b_delay_min = delay_min;
+    b_delay_max = delay_max;
+  endtask
+
+  // A disable with half a tile taken. Every stream stops offering after beat 1 of a tile, the disable
+  // of every stream loads, and the rest of the tile is then offered. It must be refused, the half tile
+  // must keep the codec from idle, and once the streams are enabled again the tile must be written whole.
+  task automatic run_disable_mid_tile();
+    for (int k = 0; k < STREAMS; k++) begin
+      hold_at[k] = stream_beats[k] + 6;
+      add_raw_frame(k, 0, 4);
+      wait_beats(k, hold_at[k]);
+      config_enable[k] = 1'b0;
+    end
+    ring_access(1'b1, 1'b1);
+    wait_after_load(REFUSE_EDGES - 2);
+    for (int k = 0; k < STREAMS; k++) begin
+      hold_at[k] = -1;
+    end
+    @(posedge clk_core);
+    @(negedge clk_core);
+    for (int k = 0; k < STREAMS; k++) begin
+      stream_blocked[k] = 1'b1;
+    end
+    repeat (400) @(posedge clk_core);
+    read_status(0);
+    for (int k = 0; k < STREAMS; k++) begin
+      if (!cmp_valid[k] || beat_next[k] % 4 != 2) begin
+        error_found($sformatf("stream %0d: beat %0d, the rest of the cut tile is not offered to the disabled stream", k,
+                              beat_next[k]));
+      end
+    end
+    if (status_idle()) begin
+      error_found("the codec reports idle with half a tile taken by each disabled stream");
+    end
+    for (int k = 0; k < STREAMS; k++) begin
+      config_enable[k] = 1'b1;
+    end
+    unblock_at_update = 1'b1;
+    ring_access(1'b1, 1'b1);
+    settle();
+    wait_written(5000);
+    settle();
+    read_status(0);
+    check_status("after the streams cut in mid-tile were enabled again", 1'b1, 1'b0, 1'b1);
+  endtask
+
+  // Codec-off entries 1 and 2 with one raw tile in the codec, repeated with 0 to 14 idle clk_ring
+  // cycles between the shift of the disable and the tile. The update comes at the first clk_ring edge
+  // after the tile's last beat, and the first capture two to four edges later, when the core has loaded
+  // it. Port 0 takes no W beat until two captures have been read. No capture may read idle 1 while a
+  // write of the tile is still to come. The last repetition sets the clamps and the slice reset at the
+  // first capture that reads idle 1 and leaves by the exit steps.
+  task automatic run_idle_after_disable();
+    int first;
+    int start;
+    int waited;
+    int update_edge;
+    int polls;
+    bit done;
+    for (int r = 0; r < 8; r++) begin
+      read_status(0);
+      if (!status_idle() || !all_written()) begin
+        error_found($sformatf("repetition %0d: the codec is not idle before the disable", r));
+      end
+
+      config_codec = 1'b0;
+      ring_access(1'b0, 1'b0);
+      repeat (2 * r) @(negedge clk_ring);
+      w_closed[0] = 1'b1;
+      first = stream_beats[0];
+      add_raw_frame(0, r, 1);
+
+      // update at the first clk_ring edge after the tile's last beat
+      start = -1;
+      waited = 0;
+      while (beat_next[0] < stream_beats[0] && waited < 2000) begin
+        @(negedge clk_core);
+        waited = waited + 1;
+        if (start < 0 && beat_next[0] > first) begin
+          start = cycle;
+        end
+      end
+      if (beat_next[0] < stream_beats[0] || cycle - start != 3) begin
+        error_found($sformatf("repetition %0d: the tile's beats were not taken on four consecutive cycles", r));
+      end
+      ring_update_now(update_edge);
+
+      read_status(update_edge + 2 + r % 3);
+      polls = 1;
+      done = status_frame_done(0);
+      $display("repetition %0d: capture %0d clk_ring edges after the update reads idle %0d", r, 2 + r % 3, status_idle());
+      while (!status_idle() && polls < 12) begin
+        if (polls == 2) begin
+          w_closed[0] = 1'b0;
+        end
+        read_status(0);
+        polls = polls + 1;
+        done = done | status_frame_done(0);
+      end
+      w_closed[0] = 1'b0;
+      if (!status_idle()) begin
+        error_found($sformatf("repetition %0d: no capture reads idle 1 after the codec disable", r));
+      end else if (!all_written()) begin
+        error_found($sformatf("repetition %0d: capture %0d after the codec disable reads idle 1 with the tile's writes outstanding",
+                              r, polls));
+      end else if (!done) begin
+        error_found($sformatf("repetition %0d: no frame_done for the tile's frame", r));
+      end
+
+      if (r < 7) begin
+        config_codec = 1'b1;
+        ring_access(1'b1, 1'b1);
+        settle();
+      end else begin
+        // entries 3 and 4 in one update, then the exit
+        axi_quiet = 1'b1;
+        config_clamp = 1'b1;
+        config_slice_reset = 1'b1;
+        ring_access(1'b1, 1'b1);
+        settle();
+        clamp_open = 1'b0;
+        config_clamp = 1'b0;
+        config_slice_reset = 1'b0;
+        ring_access(1'b1, 1'b1);
+        accept_from = update_cycle + 1 + CLEAR_CYCLES;
+        settle();
+        clamp_open = 1'b1;
+        config_codec = 1'b1;
+        open_at_update = 1'b1;
+        ring_access(1'b1, 1'b1);
+        settle();
+      end
+    end
+    wait_written(5000);
+    read_status(0);
+    check_status("after the codec-off entries with a tile in the codec", 1'b0, 1'b0, 1'b1);
+  endtask
+
+  // clk_ring edges from a ring update to the first capture that reads idle 1, with nothing in flight.
+  // Each trial updates the word that the previous read left in sr and captures d edges later. A
+  // repetition starts one edge below the earliest idle seen so far and steps down or up from there.
+  task automatic idle_trial(input int d, output bit idle);
+    int update_edge;
+    ring_update_now(update_edge);
+    read_status(update_edge + d);
+    idle = status_idle();
+  endtask
+
+  task automatic measure_idle_after_update();
+    int earliest;
+    int latest;
+    int trials;
+    int d;
+    bit idle;
+    bit below;
+    earliest = NEVER;
+    latest = 0;
+    trials = 0;
+    read_status(0);
+    if (!status_idle() || !all_written()) begin
+      error_found("the codec is not idle before the measurement of idle after an update");
+    end
+    for (int r = 0; r < 8; r++) begin
+      d = earliest == NEVER ? 2 : (earliest > 3 ? earliest - 1 : 2);
+      idle_trial(d, idle);
+      trials = trials + 1;
+      if (idle) begin
+        below = d > 2;
+        while (below) begin
+          idle_trial(d - 1, idle);
+          trials = trials + 1;
+          if (idle) begin
+            d = d - 1;
+            below = d > 2;
+          end else begin
+            below = 1'b0;
+          end
+        end
+      end else begin
+        while (!idle && d < 40) begin
+          d = d + 1;
+          idle_trial(d, idle);
+          trials = trials + 1;
+        end
+        if (!idle) begin
+          error_found($sformatf("no capture within 40 clk_ring edges of an update reads idle 1 with nothing in flight"));
+        end
+      end
+      $display("update %0d: first capture that reads idle 1 at %0d clk_ring edges after the update edge", r, d);
+      earliest = d < earliest ? d : earliest;
+      latest = d > latest ? d : latest;
+    end
+    $display("idle reads 1 from %0d to %0d clk_ring edges after an update edge with nothing in flight (%0d updates, %0d captures)",
+             earliest, latest, 8, trials);
+    ring_access(1'b1, 1'b1);
+    settle();
+  endtask
+
+  // A capture 40 clk_ring cycles into a core reset of 100 must show idle 0, every tile count 0 and no
+  // event: first with the run written and its counts standing, then in the middle of frame 0.
+  task automatic long_core_reset(input string when);
+    int fall;
+    @(negedge clk_ring);
+    #(0.29);
+    rst_core_n = 1'b0;
+    accept_from = NEVER;
+    fall = ring_edges;
+    read_status(fall + 40);
+    check_status(when, 1'b0, 1'b0, 1'b0);
+    while (ring_edges < fall + 100) begin
+      @(negedge clk_ring);
+    end
+    #(0.29);
+    rst_core_n = 1'b1;
+    accept_from = cycle + EXIT_EDGES + 1 + CLEAR_CYCLES;
+  endtask
+
+  task automatic run_capture_in_core_reset();
+    int waited;
+    bit counted;
+    read_status(0);
+    check_status("before the long core reset", 1'b0, 1'b0, 1'b1);
+    long_core_reset("40 clk_ring cycles into a core reset after the run");
+    wait_resumed();
+
+    // the counts of frame 0 reach the ring before the reset
+    waited = 0;
+    counted = 1'b0;
+    while (!counted && waited < 4000) begin
+      @(posedge clk_core);
+      waited = waited + 1;
+      counted = tiles_written[0] > 0 && tiles_written[1] > 0 && tiles_written[2] > 0;
+    end
+    repeat (40) @(posedge clk_ring);
+    for (int k = 0; k < STREAMS; k++) begin
+      if (tiles_written[k] == 0 || beat_next[k] >= frame_end[k][0]) begin
+        error_found($sformatf("stream %0d: %0d tiles written and beat %0d, not in the middle of frame 0", k, tiles_written[k],
+                              beat_next[k]));
+      end
+    end
+    long_core_reset("40 clk_ring cycles into a core reset in the middle of frame 0");
+    wait_resumed();
+    finish_run(1'b1);
+  endtask
+
   initial begin : sequencer
     for (int i = 0; i < 8; i++) begin
       random_state[i] = 32'h2545_f491 ^ (32'h9e37_79b9 * (i + 1));
@@ -1793,6 +2258,7 @@ module ptc_top_tb;
       expected_error[k] = 1'b0;
       hold_at[k] = -1;
       stream_blocked[k] = 1'b0;
+      w_closed[k] = 1'b0;
       same_slice_writes[k] = 0;
       same_slice_one_idle[k] = 0;
       other_slice_writes[k] = 0;
@@ -1886,14 +2352,20 @@ module ptc_top_tb;
       run_two_bases();
     end else if (test_name == "ring_reset") begin
       run_ring_reset();
+      run_idle_after_disable();
+      measure_idle_after_update();
     end else if (test_name == "core_reset") begin
       run_core_reset();
+      run_capture_in_core_reset();
     end else if (test_name == "base_update") begin
       run_base_update();
     end else if (test_name == "axi_error") begin
       run_axi_error();
     end else if (test_name == "power_cycle") begin
       run_power_cycle();
+      run_disable_in_frame(1'b1);
+      run_disable_in_frame(1'b0);
+      run_disable_mid_tile();
     end else if (test_name == "ready_drop") begin
       run_ready_drop();
     end else begin
