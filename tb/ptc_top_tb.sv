@@ -2152,12 +2152,14 @@ module ptc_top_tb;
   endtask
 
   task automatic measure_idle_after_update();
+    int updates;
     int earliest;
     int latest;
     int trials;
     int d;
     bit idle;
     bit below;
+    updates = 16;
     earliest = NEVER;
     latest = 0;
     trials = 0;
@@ -2165,7 +2167,7 @@ module ptc_top_tb;
     if (!status_idle() || !all_written()) begin
       error_found("the codec is not idle before the measurement of idle after an update");
     end
-    for (int r = 0; r < 8; r++) begin
+    for (int r = 0; r < updates; r++) begin
       d = earliest == NEVER ? 2 : (earliest > 3 ? earliest - 1 : 2);
       idle_trial(d, idle);
       trials = trials + 1;
@@ -2196,7 +2198,7 @@ module ptc_top_tb;
       latest = d > latest ? d : latest;
     end
     $display("idle reads 1 from %0d to %0d clk_ring edges after an update edge with nothing in flight (%0d updates, %0d captures)",
-             earliest, latest, 8, trials);
+             earliest, latest, updates, trials);
     ring_access(1'b1, 1'b1);
     settle();
   endtask
