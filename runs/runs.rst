@@ -589,3 +589,13 @@ standard-cell area without the SRAMs. The record of each run is in the file name
      - 0
      - 58,794 cells, 9,216
      - slice_route_9.rst
+   * - top-route-11
+     - ptc_top
+     - sign-off, FAIL (repaired RTL; make from an empty build folder with the committed settings, make signoff)
+     - -39.8
+     - -0.43
+     - -59.5
+     - 6
+     - 1,667 after pass 8; 1,660 and 475 shorts at sign-off
+     - 63,247 cells, 11,209
+     - top_route_11.rst

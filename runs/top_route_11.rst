@@ -1,0 +1,128 @@
+top-route-11: the repaired top, laid out by make from an empty build folder
+==========================================================================
+
+The top's RTL was repaired on commit ``4ee45eb``: a disable closes a stream at ``cmpK_ready`` only (each
+slice's ``cfg_enable`` follows the core reset alone), the ring shows ``idle`` 0 after a configuration
+transfer until a snapshot taken after the core's load arrives, the ring's counts and ``idle`` read 0 while
+the core is in reset, and the steering's idle is registered like the slices' status. The detailed route's
+thread count and last pass and the ECO's swaps-only mode became stage settings in the same commit, and the
+routed parasitics got an extract stage of their own (commit ``77d5c38``), so that the ECO no longer writes
+back a database from which extraction has dropped the router's patches.
+
+On a new machine with an empty build folder, ``make slice-views`` (slice-route-9, ``runs/slice_route_9.rst``)
+and then ``make top-views top-picture-routed`` built the top on commit ``77d5c38`` with the committed
+settings and nothing set in the environment: placement, clock tree, global route, detailed route on 14
+threads to pass 8, extraction, ECO of threshold swaps, final, GDS and views. ``make signoff`` then ran on
+commit ``d82c055`` (the same flow), which found both levels up to date and ran the sign-off of each level
+and the project's own checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - top-route-10 (top-exp-31)
+     - top-route-11
+   * - placement, setup at SS
+     - -66.9 ps
+     - -1.2 ps, 450 s
+   * - after the tree's repair: setup at SS, hold at FF
+     - -96.6 ps, +2.4 ps
+     - -54.5 ps, +2.7 ps, 329 s
+   * - global route overflow (router's table)
+     - 3 (report)
+     - 6
+   * - global route, before the straight guides: setup at SS, hold at FF
+     - -102.5 ps, -20.4 ps
+     - -74.6 ps, -49.1 ps, 289 s
+   * - clamp enables, W outputs (router's wires), other (ps)
+     - -83.4, -191.5, -83.6
+     - -63.4, -156.6, -55.2
+   * - detailed route: markers after passes 0 to 8
+     - 43,178 / 17,013 / 14,343 / 3,806 / 2,433 / 1,743 / 1,527 / 1,364 / 1,336
+     - 45,676 / 18,062 / 16,883 / 5,283 / 3,323 / 2,688 / 2,148 / 1,884 / 1,652; 1,667 in the stage's
+       report, 98 minutes, 25.4 GB peak
+   * - routed, before the ECO: setup at SS, hold at FF
+     - -111.1 ps (-11.80 ns), -46.6 ps (-1.81 ns)
+     - -85.8 ps (-10.34 ns), -59.4 ps (-1.32 ns)
+   * - ECO swaps to LVT for setup / for slew / to RVT for hold
+     - 1,721 / 26 / 458
+     - 1,336 / 37 / 311
+   * - final: setup at SS, hold at SS, hold at FF
+     - -95.4 ps (-1.00 ns), -28.8 ps, -46.9 ps (-0.97 ns)
+     - -39.8 ps (-0.42 ns), -45.0 ps (-0.37 ns), -59.4 ps (-1.04 ns)
+   * - cells at global route (LVT share after the ECO)
+     - 63,031
+     - 63,247 (27.0%)
+
+The same placement flow gave a much better setup after placement (-1.2 against -66.9 ps) on RTL that
+differs by a few registers; the global placer reverted to its iteration 314 (overflow 0.195) after a
+divergence warning, which was not compared with top-exp-31's log (that log is gone with the old machine).
+Setup closes to -39.8 ps with swaps alone. Hold at FF is worse than top-route-10's, on the same port 2
+B-channel registers (``axi2_bid`` and ``axi2_bvalid`` into ``u_axi2.b_id_q`` and ``b_valid_q``), which have
+no setup room for a delay cell.
+
+The router's markers stand where top-route-10's did: 767 of the 1,667 in x = 80 to 90 um, y = 155 to 160
+um, 1,191 at x under 100 um and y = 150 to 165 um, and 1,642 in the strip y = 150 to 165 um, where stream 1's bus to ``u_slice3`` leaves its band's east
+end above port 0's lane 3 (``runs/top_exp_31.rst``). 718 are end-of-line keep-out and 511 shorts.
+
+Sign-off
+--------
+
+``make signoff`` ran both sign-offs and the project's own checks in 8,350 s (``runs/top_route_11_make_signoff.txt``;
+excerpt of the top's run in ``runs/top_route_11_signoff.txt``). The slice gave SIGNOFF PASS again. The top
+gave SIGNOFF FAIL with 20 checks passed, levels and goals among them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - top-route-10
+     - top-route-11
+   * - slack: setup at SS, hold at FF
+     - -95.4 ps on 36 endpoints, -46.9 ps on 75
+     - -39.8 ps on 37 (-0.43 ns), -59.5 ps on 56 (-1.04 ns)
+   * - electrical: pins over the slew limit at SS
+     - 32, worst 0.363 ns
+     - 30, worst 0.376 ns
+   * - routing: markers, shorts
+     - 72,953 (minimum area 52,291, corner spacing 15,258), 357
+     - 1,660, 475
+   * - drc
+     - 14 rules, V1 enclosure by M2 47,711 over the whole spine
+     - 10 rules, 118 markers where the router's markers stand
+   * - lvs
+     - 48 shorts, 4 database wires missing from the GDS
+     - 83 shorts; no wire missing
+   * - grid
+     - one VDD pin shape cut off
+     - every net connected
+   * - ir (sign-off): VDD, VSS
+     - under the share, 3.29%
+     - 5.83%, 3.29%
+   * - clocks: port register skew
+     - passed
+     - 52.1 ps at SS on 3 port registers (``u_axi2.ahead_q[2]``)
+   * - crossings
+     - passed
+     - the new synchronizer of the core reset copy unlisted
+
+The minimum-area and corner-spacing markers and the V1 enclosure markers are gone with the router's patches
+kept (extract stage), which confirms that cause. What is left in routing, drc and lvs stands where the
+router left its markers. The grid check passes every net; it failed only on its pending row, which no
+longer had a miss under it. The crossings check failed on the new synchronizer of the core reset copy,
+which the configuration did not list. Both were corrected in the configuration afterwards (commit
+``71220db``) and passed there with ``signoff run signoff/ptc_top.toml --only grid`` and ``--only
+crossings`` (10 of 10 items), each with its own ``--out``. The full run was not repeated, so no run shows
+the verdict with both corrections; with the clocks row now in ``signoff/pending`` the failed checks of
+this run are all listed.
+
+The VDD drop rose from under the 1.9% share to 5.83% at ``output34601`` (508.95, 142.29 um), in the spine's
+lowest rows beside the lower slices, where the VSS drop also stands. The grid stage's removal of the VDD
+pin shapes below M8 under the lower slices is the one grid change since top-route-10, and may have taken a
+feed that the check counted; this was not checked.
+
+Project checks (``make signoff``): scan flush, acceptance power cycle (3,041 s), threshold share, clamps,
+reset fan-out, enables, UPF, top IR script and every bad input passed. Flat timing failed: setup -24.7 ps
+at SS in func, hold -56.9 ps at FF (``axi2_bid`` into ``u_axi2.b_id_q``), and port skew over 47 ps at
+slice port groups of all six slices (worst -72.4 ps at ``u_slice5``'s ``out_ready``). The floorplan check
+held 24 of its 25 items (91.7% under ``u_slice1``'s pins, as before).

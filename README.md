@@ -10,31 +10,32 @@ top stays on VDD. The design targets ASAP7 at 1.06 GHz and is built as two level
 
 ![ptc_top routed](doc/images/ptc_top_routed.png)
 
-The routed top of the revised RTL (run top-route-10, drawn by `make top-picture-routed`): the six slices
-in light blue with the top's straps over them, two above and four below the spine, the north-east notch
-blocked, compositor pins on the west edge, AXI4 pins along the whole south edge, and ring and scan pins
-on the north edge. Its detailed route was capped at nine passes and left 1,336 markers.
+The routed top (run top-route-11, drawn by `make top-picture-routed`): the six slices in light blue with
+the top's straps over them, two above and four below the spine, the north-east notch blocked, compositor
+pins on the west edge, AXI4 pins along the whole south edge, and ring and scan pins on the north edge. Its
+detailed route ends after pass 8 (a stage setting) and left 1,667 markers.
 
 ![ptc_top placed](doc/images/ptc_top.png)
 
-The placed top of the revised RTL (run top-exp-31, drawn by `make top-picture`): the AXI4 pins spread
+The placed top (run top-route-11, drawn by `make top-picture`): the AXI4 pins spread
 along the whole south edge on every third M7 track, the W lanes of the three ports fenced in a row along
 the spine's south edge above their pins and filled by rank at 0.35, the clamp banks along the slice
 edges, the input stages of streams 0 and 1 in bands at the west edge along the in_data pins of slices 0
 and 2, and the stream 2 leg over the in_data pins of slice 4 under the notch; the cells that the fences
 and slices displace are spread beside them.
 
-**Status: the slice is signed off; the top is not, so the design is not signed off.** The slice of the
-current commit passed `signoff run signoff/ptc_slice.toml` (SIGNOFF PASS, run slice-route-7, built on
-commit `64551e0` and recorded with `--record` on commit `226f34d`; the flow and RTL of the slice have
-not changed since, apart from its views' make rule). The revised top was routed for the first time on this
-commit's flow (run top-route-10: placement top-exp-31, detailed route capped at nine passes with 1,336
-markers left, ECO of threshold swaps only, final and GDS). Its sign-off run (`signoff run
-signoff/ptc_top.toml`, built on commit `c59224e`) gives SIGNOFF FAIL: setup -95.4 ps at SS on 36 of 29,378
-endpoints (top-route-4: -517 ps on 6,055), hold -46.9 ps at FF on 75, 32 pins over the slew limit, 48 shorts
-at lvs, 72,953 markers in the routing check and 14 rules in drc, a VDD pin shape cut off from the grid (fixed in the grid
-stage since, not yet in a routed top) and the VSS drop. Every miss stands in `signoff/pending` with its
-figure, and `runs/top_exp_31.rst` holds the run. `make signoff` has not been run on this commit. RTL freeze
+**Status: the slice is signed off; the top is not, so the design is not signed off.** Both levels were
+built from an empty build folder by `make slice-views` and `make top-views` with the committed stage
+settings, and `make signoff` then ran on them (runs slice-route-9 and top-route-11,
+`runs/slice_route_9.rst`, `runs/top_route_11.rst`). The slice passed `signoff run
+signoff/ptc_slice.toml` (SIGNOFF PASS; it is slice-route-7's slice, recorded with `--record` on commit
+`226f34d`, rebuilt). The top, with the repaired RTL of this commit, gives SIGNOFF FAIL (20 checks passed, levels and goals
+among them): setup -39.8 ps at SS on 37 of 29,394 endpoints, hold -59.5 ps at FF on 56, 30 pins over the
+slew limit, port register skew 52.1 ps on 3 registers, 1,660 markers in the routing check, 118 in drc and 83
+shorts at lvs (all where the detailed route left its markers), and IR drop of VDD 5.83% and VSS 3.29%.
+Its crossings and grid checks failed on the configuration (an unlisted synchronizer, a stale pending row),
+both corrected afterwards and passed with `--only` runs; the full run was not repeated. Every other miss
+stands in `signoff/pending` with its figure. RTL freeze
 is declared at commit `9b6f986`: later RTL changes need a reason from a report, a review or a failing test,
 and the top's changes since carry top-route-4's report and the design review as theirs.
 
@@ -46,21 +47,21 @@ parasitics. Figures that rest on the SRAMs' typical-only models are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slice | 0.943 ns | setup slack +1.1 ps, hold slack +4.2 ps, 42,220 endpoints | slice-route-7, sign-off |
-| core clock, top | 0.943 ns | setup -95.4 ps at SS (36 of 29,378 endpoints, -1.00 ns in all; the stream 2 leg's `full_q` into `u_slice5/in_valid`), hold -28.8 ps at SS, -40.4 ps at TT and -46.9 ps at FF (75 endpoints, -0.97 ns; `axi2_bvalid` into `u_axi2.b_id_q`); missed | top-route-10, sign-off |
-| core clock, top, flat | 0.943 ns | setup -79.3 ps at SS, hold -47.0 ps at FF; slice port skew over 47 ps at 8 of 18 slice port groups in func mode at SS (worst +63.1 ps, `u_slice5` outputs); missed | top-route-10, `make check-flat-timing` |
+| core clock, slice | 0.943 ns | setup slack +1.0 ps, hold slack +4.0 ps, 42,220 endpoints | slice-route-9, sign-off (slice-route-7: +1.1 ps, +4.2 ps) |
+| core clock, top | 0.943 ns | setup -39.8 ps at SS (37 of 29,394 endpoints, -0.43 ns in all; `slice_enable[5]` into the stream 2 leg's `in_ready`), hold -45.8 ps at SS, -52.3 ps at TT and -59.5 ps at FF (56 endpoints, -1.04 ns; `axi2_bid` into `u_axi2.b_id_q`); missed | top-route-11, sign-off |
+| core clock, top, flat | 0.943 ns | setup -24.7 ps at SS, hold -56.9 ps at FF; slice port skew over 47 ps at slice port groups of all six slices (worst -72.4 ps, `u_slice5`'s `out_ready`); missed | top-route-11, `make check-flat-timing` |
 | tile rate (`tile_interval_ratio`) | at most 1.0 at both levels | 1.0 at both levels: 8.000 cycles a tile at P = 8 | slice-route-7, sign-off; top bench, workload run |
 | latency, last row in to last beat out | at most 20 cycles | 18 on the workload, 20 worst, which is the derived worst case (specification, Latency) | slice bench, all runs; worst case in `+test=headers` |
 | raw tiles at the AXI4 ports | stated | 8.062 cycles a tile a slice, no gap inside a burst with `wready` high | top bench, raw run, on the revised RTL |
 | slice size | planned 56,000 cells, sign-off allows 1.5 times | 50,173 synthesized (44,638 counted by sign-off's size check), 58,794 placed | slice-route-7, sign-off |
-| top size | planned 34,000 cells, sign-off allows 1.5 times | 40,275 synthesized on the revised RTL, 63,031 at global route | `make top-synth`; top-exp-31 |
+| top size | planned 34,000 cells, sign-off allows 1.5 times | 40,253 synthesized, 63,247 placed | top-route-11, sign-off |
 | slice outline (`die_area_um2`) | at most 23,800 um2 | 23,188 um2 (172.8 x 134.19 um) | slice-route-7, sign-off goals |
-| top outline (`die_area_um2`) | at most 276,000 um2 | 269,671 um2 (735.48 x 366.66 um, the L's bounding box); met | top-route-10, sign-off goals |
+| top outline (`die_area_um2`) | at most 276,000 um2 | 269,671 um2 (735.48 x 366.66 um, the L's bounding box); met | top-route-11, sign-off goals |
 | channels between slices | at most 12 um | 10.0 to 10.1 um | top-route-2, `make check-floorplan-top` |
 | SLVT share | at most 35% of cells | slice 16.5%, top 0% | slice-route-7; top-exp-7 |
 | slice utilization | 53% at the start | 53% at the floorplan, 63.2% routed | slice-route-7 |
 | bump split, VDDC to VDD | three to one by count | 32 to 10, VSS 42 | `make top-ir` |
-| static IR at workload power | top 1.9%, slice 0.5%; 3% for the path at 1.25 times the power | slice 0.386% (VSS), 0.367% (VDD); top VSS 3.29% (sign-off), own report VDD 5.21%, VDDC 0.49%, VSS 3.27%, at 1.25 times with the slice's drop VDD 6.52%, VDDC 1.08%, VSS 4.57%; missed | slice-route-7, sign-off and `make ir-slice`; top-route-10, sign-off and `make ir-top` (`runs/ir_reports.rst`) |
+| static IR at workload power | top 1.9%, slice 0.5%; 3% for the path at 1.25 times the power | slice 0.385% (sign-off); top VDD 5.83%, VSS 3.29%, VDDC 0.52% (sign-off); missed | slice-route-9 and top-route-11, sign-off (earlier own reports: `runs/ir_reports.rst`) |
 | slice power | stated | 43.5 mW at TT on the workload | slice-route-7, sign-off |
 | mutants | 85% of 30, 70% of 20 in control | slice 29 of 30, 18 of 20; top 30 of 30, 20 of 20 | `signoff run signoff/ptc_slice.toml --only mutants -j 1` on commit `6bbd29d`; `signoff run signoff/ptc_top.toml --only mutants -j 2` on commit `5706bdf` |
 | coverage | 90% of lines and branches | slice 99.7% and 99.7%, top 100% and 100% | slice-route-7, sign-off; top: `--only bench,coverage` on the revised RTL |
@@ -119,47 +120,45 @@ proof also needs SymbiYosys (`sby`) with ABC.
 The design is not signed off. Each item below is a miss, a step not run or a weakness. Each sign-off miss
 stands in `signoff/pending` with its figure.
 
-- Top timing (top-route-10, sign-off, extracted): setup -95.4 ps at SS on 36 endpoints (the stream 2 leg's
-  `full_q` into `u_slice5/in_valid`, whose driver stands west of the leg with two repeaters over 222 um, and
-  the leg into `u_slice5`'s staging clock-gate enables), hold -46.9 ps at FF on 75 endpoints (port 2's
-  `bvalid` into `b_id_q` and `b_valid_q`, `wvalid` and `ahead_q`, which have setup room for no delay cell), 32
-  pins over the 0.32 ns slew limit (worst 0.363 ns). Flat timing of the final netlists (`make
-  check-flat-timing`): setup -79.3 ps at SS, hold -47.0 ps at FF, and slice port skew over 47 ps at 8 of 18
-  slice port groups in func mode at SS (`u_slice2` to `u_slice5`, worst +63.1 ps at `u_slice5`'s outputs).
-  The global route stage's own repair and clock balance stay off: they stopped with EST-0104 and EST-0005
-  or aborted (top-exp-16). The floorplan check misses one item (92.2% of a 5 um window under `u_slice1`'s
-  pins).
-- Top routing. top-route-10 (`runs/top_exp_31.rst`) is the first detailed route of the revised top to end:
-  capped at nine passes (`DRT_END_ITER=8`, so that the routed database came by a fixed time), 105 minutes on
-  14 threads, 43,178 / 17,013 / 3,806 / 1,336 markers after passes 0, 1, 3 and 8 (top-route-9 on the
-  previous placement: 69,833 / 34,490 / 18,968 and 15,911 after pass 4). The placement now blocks the fences
-  during global placement and spreads the cells that fences and slices displace beside them, which took the
-  densest bins after global route from 111% to 102% and cleared the three places where top-route-9's
-  markers stood. 1,323 of the 1,336 markers left stand in one strip, 916 of them where stream 1's bus to
-  `u_slice3` leaves its band at the band's east end above port 0's lane 3 (x = 80 to 92 um), the next
-  placement's target. Sign-off counts 48 shorts (lvs) and, in the drc deck's sampled windows, markers of 14
-  rules (and 4 database wires missing from the GDS), most of them V1 enclosure by M2 (47,711, spread over the whole spine) and M3 corner spacing (6,464);
-  the enclosure markers are not among the router's own and their cause has not been found. top-exp-32
-  (the stream 2 leg drawn in by rank, global route setup -87 ps against -103 ps) is the next candidate and
-  has not been routed.
-- Top ECO. On top-route-10 the stage's threshold swaps, sizing and hold cells took setup from -111.1 to
-  -95.4 ps (total -11.8 to -1.0 ns) and hold at FF total from -1.81 to -0.20 ns, but its reroute of the 306
-  moved cells' nets reported over four million markers half-way through the router's first pass and was
-  stopped; every net's guides had been read again for the straight AXI4 guides, which may have sent the
-  router over every net (not checked). The final database therefore has the swaps only (`ECO_SWAPS_ONLY=1`):
-  hold at FF stays at -46.9 ps (-0.97 ns in all).
-- Top sign-off: top-route-10 passes the levels check (built on the signed-off slice's views) and the goals
-  (outline 269,671 um2 against 276,000), and its routing check finds 72,953 markers of 42 rule items
-  (minimum area on M2 to M6 52,291, corner spacing 15,258, 357 shorts), far more than the 1,336 that the
-  router, capped at nine passes, reported of its own; why has not been found. It passes the clocks check (clock slew and port register skew; its pending row
-  is removed) and gives SIGNOFF FAIL on slack, electrical, lvs, drc, routing and record (above, all in `signoff/pending`), grid (one VDD pin shape on M6 at the east edge, left by the grid stage when it took the
-  strip under the lower slices out; the stage now removes it, and the check passes on a copy of the database
-  without it) and ir (VSS 3.29% against the 1.9% share; the project's own report puts VDD at 5.2% and VSS at
-  3.3%, both in the spine's lowest rows along the lower slices, `runs/ir_reports.rst`, cause not found).
-- Project checks on top-route-10's final netlists: scan flush passed (29 chains, `make test-scan-flush`),
-  flat timing failed (above); the acceptance power cycle passed (1,200 tiles, all 12,551 top flops known at
-  every edge after reset, `make test-acceptance`), and its two bad runs failed as they must.
-  `make signoff` from an empty build folder and `--record` runs of the top have not been made.
+- Top timing (top-route-11, sign-off, extracted): setup -39.8 ps at SS on 37 endpoints (`slice_enable[5]`
+  into the stream 2 leg's `in_ready`; -21.9 ps in codec_off at `axi0_wready` into port 0's lane 5 read
+  select), hold -59.5 ps at FF on 56 endpoints (`axi2_bid` and `axi2_bvalid` into `u_axi2.b_id_q` and
+  `b_valid_q`, which have setup room for no delay cell), 30 pins over the 0.32 ns slew limit at SS (worst
+  0.376 ns), and port register skew 52.1 ps on 3 registers (`u_axi2.ahead_q[2]`). Flat timing of the final
+  netlists (`make check-flat-timing`): setup -24.7 ps at SS, hold -56.9 ps at FF, and slice port skew over
+  47 ps at port groups of all six slices (worst -72.4 ps at `u_slice5`'s `out_ready`). The global route
+  stage's own repair and clock balance stay off: they stopped with EST-0104 and EST-0005 or aborted
+  (top-exp-16). The floorplan check misses one item (91.7% of a 5 um window under `u_slice1`'s pins).
+- Top routing. The detailed route ends after pass 8 by a stage setting (`drt_end_iteration`, 98 minutes on
+  14 threads in top-route-11); no route of the revised top has been run to the router's own end. top-route-11
+  left 1,667 markers (`runs/top_route_11.rst`), 1,191 of them at x under 100 um, y = 150 to 165 um, where
+  stream 1's bus to `u_slice3` leaves its band's east end above port 0's lane 3, the next placement's target
+  (`runs/top_exp_31.rst`). Sign-off's routing check finds 1,660 markers (475 shorts), drc 118 markers of 10
+  rules and lvs 83 shorts, where the router's markers stand. The ECO stage used to extract parasitics from
+  the routed database and write it back, which dropped the router's patches; top-route-10's 52,291
+  minimum-area, 15,258 corner-spacing and 47,711 V1 enclosure markers went once the extract stage had its
+  own session. top-exp-32 (the stream 2 leg drawn in by rank) has not been routed.
+- Top ECO. The stage makes threshold swaps only (`eco_swaps_only`): on top-route-10 its sizing and hold
+  cells helped (hold at FF total -1.81 to -0.20 ns) but its reroute of the moved cells' nets reported over
+  four million markers half-way through the router's first pass and was stopped; every net's guides had
+  been read again for the straight AXI4 guides, which may have sent the router over every net (not
+  checked). The sizing, hold-cell and reroute code stays in `flow/top/eco.tcl` and `eco_sizing.tcl`, switched
+  off by that setting since commit `4ee45eb`.
+- Top sign-off: top-route-11 passes 20 checks, levels (on the signed-off slice) and goals (outline 269,671
+  um2 against 276,000) among them, and gives SIGNOFF FAIL (`runs/top_route_11_signoff.txt`). Besides the
+  items above, ir misses (VDD 5.83%, VSS 3.29% against the 1.9% share, both in the spine's lowest rows along
+  the lower slices; VDD was under the share on top-route-10, and the grid stage's removal of VDD pin
+  shapes under the lower slices is the one grid change since, not checked as the cause), and record moves
+  from top-route-3's figures. Crossings (the new synchronizer of the core reset copy) and grid (a stale
+  pending row) failed on the configuration, were corrected in it afterwards and pass with `--only` runs;
+  no full run shows the corrected verdict. No `--record` run of the top has been made.
+- Project checks on top-route-11's final netlists under `make signoff`: scan flush, acceptance power cycle
+  (all top flops known at every edge after reset), threshold share, clamps, reset fan-out, enables, UPF
+  and every bad input passed; flat timing failed (above).
+- Testbench of the codec-off and status repairs: the power_cycle, ring_reset and core_reset runs hold the
+  new checks (drain after a disable under back-pressure, idle after an update, status during a core
+  reset); they failed on the RTL before the repair (commit `0444115`) and pass now. Broken RTL copies of
+  the three repairs for `make test-bench-bad` have not landed.
 - Finding C10 of the design review is fixed on branch `c10-work` and not in the design. Its slice
   (slice-route-8, `runs/slice_route_8.rst`) met timing but failed sign-off on 11 data slews and on the
   clock of one staging leaf (port skew 66.6 ps, slew 69.5 ps at TT). On branch `eco-work` the slice's
