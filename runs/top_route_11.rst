@@ -126,3 +126,18 @@ reset fan-out, enables, UPF, top IR script and every bad input passed. Flat timi
 at SS in func, hold -56.9 ps at FF (``axi2_bid`` into ``u_axi2.b_id_q``), and port skew over 47 ps at
 slice port groups of all six slices (worst -72.4 ps at ``u_slice5``'s ``out_ready``). The floorplan check
 held 24 of its 25 items (91.7% under ``u_slice1``'s pins, as before).
+
+Bench checks of the repairs
+---------------------------
+
+The top bench's power_cycle, ring_reset and core_reset runs hold the checks of the three repairs (commit
+``a6ea643``). ``signoff run signoff/ptc_top.toml --only design,bench`` passes 16 of 16 items on the
+repaired RTL and fails on a copy of the tree with the RTL of commit ``0444115``, in exactly those runs::
+
+   run/test=ring_reset: ERROR cycle 10251: repetition 0: capture 1 after the codec disable reads idle 1 with the tile's writes outstanding
+   run/test=core_reset: ERROR cycle 12239: status 40 clk_ring cycles into a core reset after the run: port 0 tile_count 400, expected 0
+   run/test=power_cycle: ERROR cycle 28077: stream 0: no frame_done in 12 captures after codec_enable 0, tile writes 439 of 440, header writes 16 of 18
+
+With nothing in flight, the first capture after a ring update that reads ``idle`` 1 came 13 clk_ring edges
+after the update edge in 11 of 16 updates and 15 in 5 (ring_reset run, simulation without synchronizer
+uncertainty); this is a measurement, not a bound.
