@@ -97,7 +97,7 @@ gave SIGNOFF FAIL with 20 checks passed, levels and goals among them:
      - one VDD pin shape cut off
      - every net connected
    * - ir (sign-off): VDD, VSS
-     - under the share, 3.29%
+     - not judged (not in one piece), 3.29%
      - 5.83%, 3.29%
    * - clocks: port register skew
      - passed
@@ -116,10 +116,10 @@ crossings`` (10 of 10 items), each with its own ``--out``. The full run was not 
 the verdict with both corrections; with the clocks row now in ``signoff/pending`` the failed checks of
 this run are all listed.
 
-The VDD drop rose from under the 1.9% share to 5.83% at ``output34601`` (508.95, 142.29 um), in the spine's
-lowest rows beside the lower slices, where the VSS drop also stands. The grid stage's removal of the VDD
-pin shapes below M8 under the lower slices is the one grid change since top-route-10, and may have taken a
-feed that the check counted; this was not checked.
+Sign-off judges VDD for the first time, since its grid is now in one piece: 5.83% at ``output34601``
+(508.95, 142.29 um), in the spine's lowest rows beside the lower slices, where the VSS drop also stands and
+where the project's own report put VDD at 5.21% on top-route-10 (``runs/ir_reports.rst``). The cause has not
+been found.
 
 Project checks (``make signoff``): scan flush, acceptance power cycle (3,041 s), threshold share, clamps,
 reset fan-out, enables, UPF, top IR script and every bad input passed. Flat timing failed: setup -24.7 ps

@@ -147,8 +147,8 @@ stands in `signoff/pending` with its figure.
 - Top sign-off: top-route-11 passes 20 checks, levels (on the signed-off slice) and goals (outline 269,671
   um2 against 276,000) among them, and gives SIGNOFF FAIL (`runs/top_route_11_signoff.txt`). Besides the
   items above, ir misses (VDD 5.83%, VSS 3.29% against the 1.9% share, both in the spine's lowest rows along
-  the lower slices; VDD was under the share on top-route-10, and the grid stage's removal of VDD pin
-  shapes under the lower slices is the one grid change since, not checked as the cause), and record moves
+  the lower slices, as the project's own report put them on top-route-10, where sign-off could not judge
+  VDD because a pin shape was cut off; cause not found), and record moves
   from top-route-3's figures. Crossings (the new synchronizer of the core reset copy) and grid (a stale
   pending row) failed on the configuration, were corrected in it afterwards and pass with `--only` runs;
   no full run shows the corrected verdict. No `--record` run of the top has been made.
