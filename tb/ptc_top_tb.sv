@@ -2142,24 +2142,16 @@ module ptc_top_tb;
   endtask
 
   // clk_ring edges from a ring update to the first capture that reads idle 1, with nothing in flight.
-  // Each trial updates the word that the previous read left in sr and captures d edges later. A
-  // repetition starts one edge below the earliest idle seen so far and steps down or up from there.
-  task automatic idle_trial(input int d, output bit idle);
-    int update_edge;
-    ring_update_now(update_edge);
-    read_status(update_edge + d);
-    idle = status_idle();
-  endtask
-
+  // Every trial updates the word that the previous read left in sr and captures d edges later, for d
+  // from 10 to 20, five times each. The trials wait 0 to 10 clk_ring cycles before the update, which
+  // moves it against clk_core and against the status handshake. The first idle capture lies between
+  // the earliest d that read 1 and one more than the latest d that read 0.
   task automatic measure_idle_after_update();
-    int updates;
+    int update_edge;
+    int trials;
     int earliest;
     int latest;
-    int trials;
-    int d;
-    bit idle;
-    bit below;
-    updates = 16;
+    int ones [21];
     earliest = NEVER;
     latest = 0;
     trials = 0;
@@ -2167,45 +2159,38 @@ module ptc_top_tb;
     if (!status_idle() || !all_written()) begin
       error_found("the codec is not idle before the measurement of idle after an update");
     end
-    for (int r = 0; r < updates; r++) begin
-      d = earliest == NEVER ? 2 : (earliest > 3 ? earliest - 1 : 2);
-      idle_trial(d, idle);
-      trials = trials + 1;
-      if (idle) begin
-        below = d > 2;
-        while (below) begin
-          idle_trial(d - 1, idle);
-          trials = trials + 1;
-          if (idle) begin
-            d = d - 1;
-            below = d > 2;
-          end else begin
-            below = 1'b0;
-          end
-        end
-      end else begin
-        while (!idle && d < 40) begin
-          d = d + 1;
-          idle_trial(d, idle);
-          trials = trials + 1;
-        end
-        if (!idle) begin
-          error_found($sformatf("no capture within 40 clk_ring edges of an update reads idle 1 with nothing in flight"));
+    for (int d = 10; d <= 20; d++) begin
+      ones[d] = 0;
+      for (int i = 0; i < 5; i++) begin
+        repeat (trials % 11) @(negedge clk_ring);
+        ring_update_now(update_edge);
+        read_status(update_edge + d);
+        trials = trials + 1;
+        if (status_idle()) begin
+          ones[d] = ones[d] + 1;
+          earliest = d < earliest ? d : earliest;
+        end else begin
+          latest = d + 1 > latest ? d + 1 : latest;
         end
       end
-      $display("update %0d: first capture that reads idle 1 at %0d clk_ring edges after the update edge", r, d);
-      earliest = d < earliest ? d : earliest;
-      latest = d > latest ? d : latest;
+      $display("captures %0d clk_ring edges after an update: %0d of 5 read idle 1", d, ones[d]);
     end
-    $display("idle reads 1 from %0d to %0d clk_ring edges after an update edge with nothing in flight (%0d updates, %0d captures)",
-             earliest, latest, updates, trials);
+    if (latest > 20 || earliest == NEVER) begin
+      error_found("a capture 20 clk_ring edges after an update reads idle 0 with nothing in flight");
+    end
+    if (ones[10] != 0) begin
+      error_found("a capture 10 clk_ring edges after an update reads idle 1, below the range measured");
+    end
+    $display("with nothing in flight the first capture that reads idle 1 comes %0d to %0d clk_ring edges after the update edge (%0d updates)",
+             earliest, latest, trials);
     ring_access(1'b1, 1'b1);
     settle();
   endtask
 
-  // A capture 40 clk_ring cycles into a core reset of 100 must show idle 0, every tile count 0 and no
-  // event: first with the run written and its counts standing, then in the middle of frame 0.
-  task automatic long_core_reset(input string when);
+  // A capture 40 clk_ring cycles into a core reset of 100 must show idle 0 and every tile count 0. The
+  // first comes with the run written and its counts standing. The second comes in the middle of frame
+  // 1, after frame 0 was done and reported to the ring, whose frame_done bits the capture must keep.
+  task automatic long_core_reset(input string when, input bit frame_done);
     int fall;
     @(negedge clk_ring);
     #(0.29);
@@ -2213,7 +2198,7 @@ module ptc_top_tb;
     accept_from = NEVER;
     fall = ring_edges;
     read_status(fall + 40);
-    check_status(when, 1'b0, 1'b0, 1'b0);
+    check_status(when, frame_done, 1'b0, 1'b0);
     while (ring_edges < fall + 100) begin
       @(negedge clk_ring);
     end
@@ -2227,25 +2212,30 @@ module ptc_top_tb;
     bit counted;
     read_status(0);
     check_status("before the long core reset", 1'b0, 1'b0, 1'b1);
-    long_core_reset("40 clk_ring cycles into a core reset after the run");
+    long_core_reset("40 clk_ring cycles into a core reset after the run", 1'b0);
     wait_resumed();
 
-    // the counts of frame 0 reach the ring before the reset
+    // frame 0 written and its frame_done in the ring, a quarter of frame 1 taken
     waited = 0;
     counted = 1'b0;
-    while (!counted && waited < 4000) begin
+    while (!counted && waited < 8000) begin
       @(posedge clk_core);
       waited = waited + 1;
-      counted = tiles_written[0] > 0 && tiles_written[1] > 0 && tiles_written[2] > 0;
+      counted = 1'b1;
+      for (int k = 0; k < STREAMS; k++) begin
+        if (tiles_written[k] < frame_end[k][0] / 4 || beat_next[k] < (3 * frame_end[k][0] + frame_end[k][1]) / 4) begin
+          counted = 1'b0;
+        end
+      end
     end
     repeat (40) @(posedge clk_ring);
     for (int k = 0; k < STREAMS; k++) begin
-      if (tiles_written[k] == 0 || beat_next[k] >= frame_end[k][0]) begin
-        error_found($sformatf("stream %0d: %0d tiles written and beat %0d, not in the middle of frame 0", k, tiles_written[k],
+      if (tiles_written[k] < frame_end[k][0] / 4 || beat_next[k] >= frame_end[k][1]) begin
+        error_found($sformatf("stream %0d: %0d tiles written and beat %0d, not in the middle of frame 1", k, tiles_written[k],
                               beat_next[k]));
       end
     end
-    long_core_reset("40 clk_ring cycles into a core reset in the middle of frame 0");
+    long_core_reset("40 clk_ring cycles into a core reset in the middle of frame 1", 1'b1);
     wait_resumed();
     finish_run(1'b1);
   endtask
