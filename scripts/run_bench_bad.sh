@@ -15,17 +15,23 @@ memories="tb/models/fakeram7_64x256.sv tb/models/fakeram7_256x32.sv tb/models/IC
 cells="$kit/asap7sc7p5t_AO_RVT_TT_201020.v $kit/asap7sc7p5t_INVBUF_RVT_TT_201020.v $kit/asap7sc7p5t_SIMPLE_RVT_TT_201020.v"
 
 # name, level, sed script (none for the RTL as it is), plusargs, message the run must print
-names=(bases_at_port late_disable regrant solid_release store_grant start_hold start_steps row7_wait read_room)
-levels=(top top top slice slice slice_ports slice slice slice)
-scripts=(none pwrctl_late_disable merge_regrant pack_release store_grant pack_start_hold pack_start_hold stage_row7_wait
-         pack_read_room)
-edited=(none rtl/top/ptc_pwrctl.sv rtl/top/ptc_axi_wr.sv rtl/slice/ptc_pack.sv rtl/slice/ptc_slice.sv rtl/slice/ptc_pack.sv
-        rtl/slice/ptc_pack.sv rtl/slice/ptc_stage.sv rtl/slice/ptc_pack.sv)
-arguments=("+test=base_update +bases_at_port" "+test=power_cycle" "+test=workload" "+test=mix" "+test=stalls +seed=1"
-           "+test=headers +seed=3" "+test=headers +seed=3" "+test=mix" "+test=pal7")
+names=(bases_at_port late_disable regrant drain_gate stale_idle reset_view solid_release store_grant start_hold start_steps
+       row7_wait read_room)
+levels=(top top top top top top slice slice slice_ports slice slice slice)
+scripts=(none pwrctl_late_disable merge_regrant pwrctl_enable_gate ring_stale_idle ring_reset_view pack_release store_grant
+         pack_start_hold pack_start_hold stage_row7_wait pack_read_room)
+edited=(none rtl/top/ptc_pwrctl.sv rtl/top/ptc_axi_wr.sv rtl/top/ptc_pwrctl.sv rtl/top/ptc_ring.sv rtl/top/ptc_ring.sv
+        rtl/slice/ptc_pack.sv rtl/slice/ptc_slice.sv rtl/slice/ptc_pack.sv rtl/slice/ptc_pack.sv rtl/slice/ptc_stage.sv
+        rtl/slice/ptc_pack.sv)
+arguments=("+test=base_update +bases_at_port" "+test=power_cycle" "+test=workload" "+test=power_cycle" "+test=ring_reset"
+           "+test=core_reset" "+test=mix" "+test=stalls +seed=1" "+test=headers +seed=3" "+test=headers +seed=3" "+test=mix"
+           "+test=pal7")
 messages=("slice [0-5]: write to [0-9a-f]*, expected tile write"
           "accepted beat [0-9]* while the codec is off"
           "two writes of slice [0-9] with no idle W cycle"
+          "stream 2: no frame_done in [0-9]* captures after codec_enable 0"
+          "after the codec disable reads idle 1 with the tile's writes outstanding"
+          "into a core reset after the run: port 0 tile_count [0-9]*, expected 0"
           "output FIFO count"
           "palette store map write of half [01] waits 2 cycles"
           "tile [0-9a-f]* latency [0-9]* cycles, limit 20"
