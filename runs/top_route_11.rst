@@ -138,6 +138,12 @@ repaired RTL and fails on a copy of the tree with the RTL of commit ``0444115``,
    run/test=core_reset: ERROR cycle 12239: status 40 clk_ring cycles into a core reset after the run: port 0 tile_count 400, expected 0
    run/test=power_cycle: ERROR cycle 28077: stream 0: no frame_done in 12 captures after codec_enable 0, tile writes 439 of 440, header writes 16 of 18
 
-With nothing in flight, the first capture after a ring update that reads ``idle`` 1 came 13 clk_ring edges
-after the update edge in 11 of 16 updates and 15 in 5 (ring_reset run, simulation without synchronizer
-uncertainty); this is a measurement, not a bound.
+With nothing in flight, the first capture after a ring update that reads ``idle`` 1 comes 13 to 17
+clk_ring edges after the update edge over 55 updates whose phase against clk_core is swept (ring_reset run
+of commit ``4a1bc96``, ``signoff run --only design,bench``, 16 of 16 items; simulation without
+synchronizer uncertainty). This is a measurement, not a bound.
+
+Commit ``d8c5ae7`` adds the three repairs undone, each as a broken RTL copy, to ``make test-bench-bad``
+(``drain_gate``, ``stale_idle``, ``reset_view``), which power_cycle, ring_reset and core_reset must reject.
+That target was not run to its end on the landed commit: its Verilator builds took over 20 minutes each on
+the loaded machine. CI passed 13 of 13 on the merged tree.

@@ -158,7 +158,9 @@ stands in `signoff/pending` with its figure.
 - Testbench of the codec-off and status repairs: the power_cycle, ring_reset and core_reset runs hold the
   new checks (drain after a disable under back-pressure, idle after an update, status during a core
   reset); they failed on the RTL before the repair (commit `0444115`) and pass now. Broken RTL copies of
-  the three repairs for `make test-bench-bad` have not landed.
+  the three repairs are in `make test-bench-bad` (`drain_gate`, `stale_idle`, `reset_view`), which has not
+  been run to its end since they were added. The full sign-off run of top-route-11 read the bench before
+  its last change (commit `a6ea643`); the bench of this commit passed `--only design,bench`.
 - Finding C10 of the design review is fixed on branch `c10-work` and not in the design. Its slice
   (slice-route-8, `runs/slice_route_8.rst`) met timing but failed sign-off on 11 data slews and on the
   clock of one staging leaf (port skew 66.6 ps, slew 69.5 ps at TT). On branch `eco-work` the slice's
