@@ -112,9 +112,10 @@ router left its markers. The grid check passes every net; it failed only on its 
 longer had a miss under it. The crossings check failed on the new synchronizer of the core reset copy,
 which the configuration did not list. Both were corrected in the configuration afterwards (commit
 ``71220db``) and passed there with ``signoff run signoff/ptc_top.toml --only grid`` and ``--only
-crossings`` (10 of 10 items), each with its own ``--out``. The full run was not repeated, so no run shows
-the verdict with both corrections; with the clocks row now in ``signoff/pending`` the failed checks of
-this run are all listed.
+crossings`` (10 of 10 items), each with its own ``--out``. A full ``signoff run signoff/ptc_top.toml -j 11``
+of the same layout from commit ``c213c11`` (bench of ``a6ea643``) then gave SIGNOFF OPEN with 22 checks
+passed, crossings and grid among them, and every other miss on its pending row
+(``runs/top_route_11_signoff_open.txt``).
 
 Sign-off judges VDD for the first time, since its grid is now in one piece: 5.83% at ``output34601``
 (508.95, 142.29 um), in the spine's lowest rows beside the lower slices, where the VSS drop also stands and

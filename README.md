@@ -33,9 +33,10 @@ signoff/ptc_slice.toml` (SIGNOFF PASS; it is slice-route-7's slice, recorded wit
 among them): setup -39.8 ps at SS on 37 of 29,394 endpoints, hold -59.5 ps at FF on 56, 30 pins over the
 slew limit, port register skew 52.1 ps on 3 registers, 1,660 markers in the routing check, 118 in drc and 83
 shorts at lvs (all where the detailed route left its markers), and IR drop of VDD 5.83% and VSS 3.29%.
-Its crossings and grid checks failed on the configuration (an unlisted synchronizer, a stale pending row),
-both corrected afterwards and passed with `--only` runs; the full run was not repeated. Every other miss
-stands in `signoff/pending` with its figure. RTL freeze
+Its crossings and grid checks failed there on the configuration (an unlisted synchronizer, a stale
+pending row). With both corrected, a full `signoff run signoff/ptc_top.toml` of the same layout from
+commit `c213c11` gives SIGNOFF OPEN with 22 checks passed (`runs/top_route_11_signoff_open.txt`): every
+miss stands in `signoff/pending` with its figure. RTL freeze
 is declared at commit `9b6f986`: later RTL changes need a reason from a report, a review or a failing test,
 and the top's changes since carry top-route-4's report and the design review as theirs.
 
@@ -150,8 +151,8 @@ stands in `signoff/pending` with its figure.
   the lower slices, as the project's own report put them on top-route-10, where sign-off could not judge
   VDD because a pin shape was cut off; cause not found), and record moves
   from top-route-3's figures. Crossings (the new synchronizer of the core reset copy) and grid (a stale
-  pending row) failed on the configuration, were corrected in it afterwards and pass with `--only` runs;
-  no full run shows the corrected verdict. No `--record` run of the top has been made.
+  pending row) failed on the configuration and were corrected in it; the full run from commit `c213c11`
+  then gives SIGNOFF OPEN (22 passed). No `--record` run of the top has been made.
 - Project checks on top-route-11's final netlists under `make signoff`: scan flush, acceptance power cycle
   (all top flops known at every edge after reset), threshold share, clamps, reset fan-out, enables, UPF
   and every bad input passed; flat timing failed (above).
