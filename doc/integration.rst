@@ -198,8 +198,8 @@ them directly. The top testbench pulses ``rst_core_n`` for 4.1 ns and 12.7 ns in
        slice reset bits included, and traffic continues.
 
 Because a core reset drops ``awvalid`` and ``wvalid`` in the middle of a burst, ``rst_core_n`` must be
-asserted together with the reset of the attached AXI4 interconnect, or only while the status bit
-``idle`` reads 1. The ring reset may be asserted at any time.
+asserted together with the reset of the attached AXI4 interconnect, or only once the status bit
+``idle`` has read 1 with the streams closed. The ring reset may be asserted at any time.
 
 Port budgets
 ------------

@@ -682,7 +682,7 @@ transfer while the logic behind it is in reset.
 
 ``rst_core_n`` is also the reset of the attached AXI4 interconnect, since a core reset drops
 ``awvalid`` and ``wvalid`` in the middle of a burst. The integration resets both together, or asserts
-``rst_core_n`` only while ``idle`` is 1.
+``rst_core_n`` only once ``idle`` has read 1 with the streams closed.
 
 First cycle after each reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
