@@ -7,6 +7,47 @@ set clock_driver_steps {
     ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R ICGx8DC_ASAP7_75t_R
 }
 set clock_balance_step 15.0
+# leaf nets whose registers are balanced to a lead ahead of the mean, in ps
+set clock_port_groups [dict create]
+set clock_port_group_lead 0.0
+
+# leaf clock nets of the registers that an input port reaches through logic alone
+proc port_register_groups {ports {depth 8}} {
+    set block [ord::get_db_block]
+    set nets {}
+    foreach port $ports {
+        lappend nets [[$block findBTerm $port] getNet]
+    }
+    set groups [dict create]
+    set seen [dict create]
+    for {set level 0} {$level < $depth && [llength $nets]} {incr level} {
+        set next {}
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} continue
+                set inst [$iterm getInst]
+                if {[dict exists $seen [$inst getName]]} continue
+                dict set seen [$inst getName] 1
+                set master [$inst getMaster]
+                if {[$master isBlock]} continue
+                set clock [$inst findITerm CLK]
+                if {$clock ne "NULL" && ([string match *DFF* [$master getName]] || [string match SDF* [$master getName]])} {
+                    if {[$clock getNet] ne "NULL"} {
+                        dict set groups [[$clock getNet] getName] 1
+                    }
+                    continue
+                }
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend next [$output getNet]
+                    }
+                }
+            }
+        }
+        set nets $next
+    }
+    return $groups
+}
 
 proc clock_groups {} {
     lassign [::clock_arrival::measure clk_core] name pins means
@@ -47,6 +88,7 @@ proc net_driver {net} {
 
 proc balance_clock_groups {title file} {
     global clock_group_tolerance clock_balance_buffer clock_balance_max_buffers clock_driver_steps clock_balance_step
+    global clock_port_groups clock_port_group_lead
     set block [ord::get_db_block]
     lassign [clock_groups] groups mean
     set report [open $file a]
@@ -62,6 +104,9 @@ proc balance_clock_groups {title file} {
         if {$driver eq ""} continue
         set values [lmap member $members { lindex $member 1 }]
         set offset [expr {[tcl::mathop::+ {*}$values] / [llength $values] - $mean}]
+        if {[dict exists $clock_port_groups $net_name]} {
+            set offset [expr {$offset + $clock_port_group_lead}]
+        }
         if {$offset < -$clock_group_tolerance} {
             set count [expr {min($clock_balance_max_buffers, max(1, round(-$offset / $clock_balance_step)))}]
             set loads [lmap member $members { lindex $member 0 }]

@@ -260,6 +260,15 @@ set lead(fast) [slice_clock_lead $slice_abstract/ptc_slice_fast.lib]
 set latest_slice [tcl::mathfunc::max {*}[lmap inst $slices { slice_pin_arrival $inst slow }]]
 balance_clock_taps [lmap net $tap_nets { $net getName }] -placement $report_dir/cts_clock_balance.txt \
     [expr {$latest_slice + $lead(slow)}]
+# The routed tree reaches the AXI4 control registers later against the mean than the placement estimate shows
+# (top-route-11: port 2's write-address and B-channel registers 5 to 12 ps after the mean here, 40 to 52 ps after
+# it at sign-off at SS, where a port register may stand at most 47 ps off), so their groups are balanced to a lead.
+set axi_control_inputs [lmap port [get_ports {axi*_awready axi*_bvalid axi*_bid* axi*_bresp*}] { get_full_name $port }]
+set clock_port_groups [port_register_groups $axi_control_inputs]
+set clock_port_group_lead 20.0
+set report [open $report_dir/cts_clock_balance.txt a]
+puts $report "[dict size $clock_port_groups] leaf nets of AXI4 control registers balanced to $clock_port_group_lead ps ahead of the mean"
+close $report
 balance_clock_groups cts $report_dir/cts_clock_balance.txt
 estimate_parasitics -placement
 set report [open $report_dir/cts_clock_balance.txt a]
@@ -270,6 +279,7 @@ close $report
 read_sdc $core_sdc
 limit_design_slew
 unset_case_analysis [get_ports $scan_enable_port]
+set port_reference [at_mean_arrival clk_core]
 
 file delete $report_dir/cts_slice_taps.txt
 tune_slice_clocks $slices $lead(slow) -placement $report_dir/cts_slice_taps.txt
@@ -304,7 +314,15 @@ repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent -max_passes $place_repair_passes
 estimate_parasitics -placement
+# The placement estimate reads the wires from the south-edge AXI4 pins to their port buffers at about twice their
+# routed delay (axi2_bid: 87 against 46 ps at FF on top-route-11), and the reference register came 25 ps earlier
+# once routed, so hold at these inputs was met here and missed by up to 59 ps at sign-off. Their minimum input
+# delay is lowered by a margin for the hold repair only.
+set axi_input_hold_margin 60.0
+set axi_inputs [get_ports {axi*_awready axi*_wready axi*_bvalid axi*_bid* axi*_bresp*}]
+set_input_delay {*}$port_reference -min [expr {-$axi_input_hold_margin}] $axi_inputs
 repair_hold $hold_margin $hold_cells
+set_input_delay {*}$port_reference -min 0 $axi_inputs
 detailed_placement -max_displacement $detail_max_displacement
 # electrical repair again for the drivers whose repeaters legalization moved (see the placement stage)
 estimate_parasitics -placement
