@@ -124,7 +124,7 @@ $(TOP_STAMPS)/cts: $(TOP_BUILD)/4_1_stitch.odb flow/top/cts.tcl flow/top/clock_b
 $(TOP_BUILD)/4_2_cts.odb: $(TOP_STAMPS)/cts
 	$(call top_run,4_2_cts,$(TOP_OPENROAD) flow/top/cts.tcl)
 
-$(TOP_STAMPS)/global_route: $(TOP_BUILD)/4_2_cts.odb flow/top/global_route.tcl flow/top/clock_balance.tcl flow/top/path_classes.tcl flow/top/port_guides.tcl $(TOP_BACKEND) $(TOP_SDC) $(TOP_SLICE_LIBS)
+$(TOP_STAMPS)/global_route: $(TOP_BUILD)/4_2_cts.odb flow/top/global_route.tcl flow/top/clock_balance.tcl flow/top/eco_sizing.tcl flow/top/path_classes.tcl flow/top/port_guides.tcl $(TOP_BACKEND) $(TOP_SDC) $(TOP_SLICE_LIBS)
 $(TOP_BUILD)/5_1_grt.odb: $(TOP_STAMPS)/global_route
 	$(call top_run,5_1_global_route,$(TOP_OPENROAD) flow/top/global_route.tcl)
 

@@ -3,6 +3,7 @@ source flow/top/backend.tcl
 source flow/common/vt_share.tcl
 source flow/common/timing_report.tcl
 source flow/common/repair.tcl
+source flow/top/eco_sizing.tcl
 set_thread_count $threads
 file mkdir $report_dir
 
@@ -87,6 +88,18 @@ if {$global_route_balance} {
     unset_case_analysis [get_ports $scan_enable_port]
 }
 global_route -start_incremental
+
+# hold cells on global-route parasitics
+# The tree stage repairs hold on the placement estimate, which read the AXI4 inputs' hold 60 ps better than the
+# routed layout did (top-route-11), and the resizer's own repair stops inside the incremental route (EST-0104).
+# Each endpoint still short at FF therefore takes one delay cell by rule, with the setup guard of the ECO.
+set hold_cell_delays {HB1xp67_ASAP7_75t_R 17 HB2xp67_ASAP7_75t_R 26 HB3xp67_ASAP7_75t_R 32 HB4xp67_ASAP7_75t_R 41}
+set hold_cell_target 15.0
+unset_dont_use $hold_cells
+set hold_cells_added [eco_hold_buffers $report_dir/global_route_hold_cells.txt $hold_cell_target $hold_cell_delays 2.5 1]
+set_dont_use $hold_cells
+puts "global route hold cells: [llength $hold_cells_added]"
+
 if {$global_route_balance} {
     set slices [lmap inst [$block getInsts] { if {[[$inst getMaster] isBlock]} { set inst } else continue }]
     tune_slice_clocks $slices [slice_clock_lead $slice_abstract/ptc_slice_slow.lib] -global_routing \

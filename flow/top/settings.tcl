@@ -148,9 +148,9 @@ set ir_slice_power_w 0.105
 # detailed route
 # Threads of the detailed route: a run repeats exactly only at one thread count.
 set drt_threads 14
-# The router's last pass (passes 0 to this). top-route-10 left 1,336 markers after pass 8, 6 to 7 minutes a
-# pass at the end; no uncapped route of the revised top has ended (top-route-9 was stopped after pass 4).
-set drt_end_iteration 8
+# The router's last pass (passes 0 to this). top-route-11 still lost 12 to 20% of its markers a pass at passes 5
+# to 8, 4 to 7 minutes each, and left 1,652 after pass 8, with the LVS shorts among them.
+set drt_end_iteration 12
 # The ECO keeps the routing: threshold swaps only, no sizing, no hold cells and no reroute. On top-route-10 the
 # stage's reroute of 306 moved cells' nets reported over four million markers half-way through its first pass
 # (31 GB), and was stopped.
