@@ -207,34 +207,40 @@ proc eco_db_buffer {iterm master_name name net_name x y} {
     return $inst
 }
 
-proc eco_hold_buffers {report_file target cells guard rounds} {
+# Endpoints whose hold path starts at an input port named by port_pattern are held to the target plus port_extra.
+# A cell that the setup guard refuses gives way to the largest smaller one that it allows.
+proc eco_hold_buffers {report_file target cells guard rounds {port_pattern ""} {port_extra 0.0} {prefix eco_hold}} {
     set added {}
     set report [open $report_file w]
     set index 0
     for {set round 0} {$round < $rounds} {incr round} {
         set ends {}
         foreach end [find_timing_paths -path_delay min -corner fast -group_path_count 5000 -endpoint_path_count 1 \
-                -slack_max $target] {
-            lappend ends [list [$end pin] [get_property $end slack]]
+                -slack_max [expr {$target + $port_extra}]] {
+            set from_port [string match $port_pattern [get_full_name [get_property $end startpoint]]]
+            lappend ends [list [$end pin] [get_property $end slack] $from_port]
         }
         set chosen {}
         foreach end $ends {
-            lassign $end pin hold_slack
+            lassign $end pin hold_slack from_port
+            set goal [expr {$from_port ? $target + $port_extra : $target}]
+            if {$hold_slack >= $goal} continue
             set name [get_full_name $pin]
             set iterm [sta::sta_to_db_pin $pin]
             if {$iterm eq "NULL" || $iterm eq ""} {
                 puts $report "round $round: $name is a port, left"
                 continue
             }
-            set need [expr {$target - $hold_slack}]
-            foreach {cell delay} $cells {
-                set choice $cell
-                set chosen_delay $delay
-                if {$delay >= $need} break
-            }
+            set need [expr {$goal - $hold_slack}]
             set setup [lindex [find_timing_paths -path_delay max -corner slow -to $pin -group_path_count 1] 0]
             set setup_slack [expr {$setup eq "" ? 1e9 : [get_property $setup slack]}]
-            if {$setup_slack < $guard * $chosen_delay} {
+            set choice ""
+            foreach {cell delay} $cells {
+                if {$setup_slack < $guard * $delay} break
+                set choice $cell
+                if {$delay >= $need} break
+            }
+            if {$choice eq ""} {
                 puts $report [format "round %d: %s hold %.1f ps, setup %.1f ps, left" $round $name $hold_slack \
                     $setup_slack]
                 continue
@@ -250,11 +256,11 @@ proc eco_hold_buffers {report_file target cells guard rounds} {
             # fails, the cell goes in by database edits, which the timer follows.
             if {[catch {insert_buffer -buffer_cell [lindex [get_lib_cells */$choice] 0] -load_pins $pin \
                     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-                    -buffer_name eco_hold_$index -net_name eco_hold_net_$index} message]} {
+                    -buffer_name ${prefix}_$index -net_name ${prefix}_net_$index} message]} {
                 puts $report "insert_buffer failed ($message), cell added by database edits"
-                eco_db_buffer $iterm $choice eco_hold_$index eco_hold_net_$index $x $y
+                eco_db_buffer $iterm $choice ${prefix}_$index ${prefix}_net_$index $x $y
             }
-            lappend added eco_hold_$index
+            lappend added ${prefix}_$index
             incr index
         }
         puts "hold buffer round $round: [llength $ends] endpoints under $target ps, [llength $chosen] buffers"

@@ -92,11 +92,14 @@ global_route -start_incremental
 # hold cells on global-route parasitics
 # The tree stage repairs hold on the placement estimate, which read the AXI4 inputs' hold 60 ps better than the
 # routed layout did (top-route-11), and the resizer's own repair stops inside the incremental route (EST-0104).
-# Each endpoint still short at FF therefore takes one delay cell by rule, with the setup guard of the ECO.
+# Each endpoint still short at FF therefore takes one delay cell by rule, with the setup guard of the ECO. Paths
+# from the AXI4 inputs lost another 10 ps from global route to sign-off on top-route-11, so they get that margin.
 set hold_cell_delays {HB1xp67_ASAP7_75t_R 17 HB2xp67_ASAP7_75t_R 26 HB3xp67_ASAP7_75t_R 32 HB4xp67_ASAP7_75t_R 41}
-set hold_cell_target 15.0
+set hold_cell_target 0.0
+set hold_cell_port_margin 10.0
 unset_dont_use $hold_cells
-set hold_cells_added [eco_hold_buffers $report_dir/global_route_hold_cells.txt $hold_cell_target $hold_cell_delays 2.5 1]
+set hold_cells_added [eco_hold_buffers $report_dir/global_route_hold_cells.txt $hold_cell_target $hold_cell_delays 2.5 1 \
+    axi* $hold_cell_port_margin grt_hold]
 set_dont_use $hold_cells
 puts "global route hold cells: [llength $hold_cells_added]"
 
