@@ -599,3 +599,13 @@ standard-cell area without the SRAMs. The record of each run is in the file name
      - 1,667 after pass 8; 1,660 and 475 shorts at sign-off
      - 63,247 cells, 11,209
      - top_route_11.rst
+   * - top-route-12
+     - ptc_top
+     - sign-off, OPEN (make signoff; AXI4 control registers balanced ahead of the mean, AXI4 input hold repaired with margin, hold cells at global route, route to pass 12)
+     - -44.4
+     - -0.66
+     - -25.8
+     - 3
+     - 406 after pass 12; 406 and 89 shorts at sign-off
+     - 63,327 cells, 11,210
+     - top_route_12.rst

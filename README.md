@@ -10,33 +10,30 @@ top stays on VDD. The design targets ASAP7 at 1.06 GHz and is built as two level
 
 ![ptc_top routed](doc/images/ptc_top_routed.png)
 
-The routed top (run top-route-11, drawn by `make top-picture-routed`): the six slices in light blue with
+The routed top (run top-route-12, drawn by `make top-picture-routed`): the six slices in light blue with
 the top's straps over them, two above and four below the spine, the north-east notch blocked, compositor
 pins on the west edge, AXI4 pins along the whole south edge, and ring and scan pins on the north edge. Its
-detailed route ends after pass 8 (a stage setting) and left 1,667 markers.
+detailed route ends after pass 12 (a stage setting) and left 406 markers.
 
 ![ptc_top placed](doc/images/ptc_top.png)
 
-The placed top (run top-route-11, drawn by `make top-picture`): the AXI4 pins spread
+The placed top (run top-route-12, drawn by `make top-picture`): the AXI4 pins spread
 along the whole south edge on every third M7 track, the W lanes of the three ports fenced in a row along
 the spine's south edge above their pins and filled by rank at 0.35, the clamp banks along the slice
 edges, the input stages of streams 0 and 1 in bands at the west edge along the in_data pins of slices 0
 and 2, and the stream 2 leg over the in_data pins of slice 4 under the notch; the cells that the fences
 and slices displace are spread beside them.
 
-**Status: the slice is signed off; the top is not, so the design is not signed off.** Both levels were
-built from an empty build folder by `make slice-views` and `make top-views` with the committed stage
-settings, and `make signoff` then ran on them (runs slice-route-9 and top-route-11,
-`runs/slice_route_9.rst`, `runs/top_route_11.rst`). The slice passed `signoff run
-signoff/ptc_slice.toml` (SIGNOFF PASS; it is slice-route-7's slice, recorded with `--record` on commit
-`226f34d`, rebuilt). The top, with the repaired RTL of this commit, gives SIGNOFF FAIL (20 checks passed, levels and goals
-among them): setup -39.8 ps at SS on 37 of 29,394 endpoints, hold -59.5 ps at FF on 56, 30 pins over the
-slew limit, port register skew 52.1 ps on 3 registers, 1,660 markers in the routing check, 118 in drc and 83
-shorts at lvs (all where the detailed route left its markers), and IR drop of VDD 5.83% and VSS 3.29%.
-Its crossings and grid checks failed there on the configuration (an unlisted synchronizer, a stale
-pending row). With both corrected, a full `signoff run signoff/ptc_top.toml` of the same layout from
-commit `c213c11` gives SIGNOFF OPEN with 22 checks passed (`runs/top_route_11_signoff_open.txt`): every
-miss stands in `signoff/pending` with its figure. RTL freeze
+**Status: the slice is signed off; the top is not, so the design is not signed off.** `make signoff` on
+commit `eec0217` built the top from its RTL with the committed stage settings on the slice of slice-route-9,
+then ran the sign-off of each level and the project's own checks (runs slice-route-9 and top-route-12,
+`runs/slice_route_9.rst`, `runs/top_route_12.rst`). The slice passed `signoff run signoff/ptc_slice.toml`
+(SIGNOFF PASS; it is slice-route-7's slice, recorded with `--record` on commit `226f34d`, rebuilt). The top
+gives SIGNOFF OPEN with 22 checks passed (`runs/top_route_12_signoff.txt`), and every miss stands in
+`signoff/pending` with its figure: setup -44.4 ps at SS on 35 of 29,394 endpoints, hold -25.8 ps at FF on 9,
+42 pins over the slew limit at SS, clock pin slew 60.09 ps at TT on 2 pins, 406 markers in the routing check,
+36 in drc and 33 shorts at lvs (all where the detailed route left its markers), and IR drop of VDD 5.42% and
+VSS 3.37%. RTL freeze
 is declared at commit `9b6f986`: later RTL changes need a reason from a report, a review or a failing test,
 and the top's changes since carry top-route-4's report and the design review as theirs.
 
@@ -49,20 +46,20 @@ parasitics. Figures that rest on the SRAMs' typical-only models are estimates.
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, slice | 0.943 ns | setup slack +1.0 ps, hold slack +4.0 ps, 42,220 endpoints | slice-route-9, sign-off (slice-route-7: +1.1 ps, +4.2 ps) |
-| core clock, top | 0.943 ns | setup -39.8 ps at SS (37 of 29,394 endpoints, -0.43 ns in all; `slice_enable[5]` into the stream 2 leg's `in_ready`), hold -45.8 ps at SS, -52.3 ps at TT and -59.5 ps at FF (56 endpoints, -1.04 ns; `axi2_bid` into `u_axi2.b_id_q`); missed | top-route-11, sign-off |
-| core clock, top, flat | 0.943 ns | setup -24.7 ps at SS, hold -56.9 ps at FF; slice port skew over 47 ps at slice port groups of all six slices (worst -72.4 ps, `u_slice5`'s `out_ready`); missed | top-route-11, `make check-flat-timing` |
+| core clock, top | 0.943 ns | setup -44.4 ps at SS (35 of 29,394 endpoints, -0.66 ns in all; `slice_enable[5]` into the stream 2 leg's `in_ready`), hold -14.8 ps at TT and -25.8 ps at FF (9 endpoints, -0.14 ns; `axi2_awready` into `u_axi2.ahead_q[0]`), met at SS; missed | top-route-12, sign-off |
+| core clock, top, flat | 0.943 ns | setup -36.6 ps at SS, hold -23.9 ps at FF; slice port skew over 47 ps at port groups of five slices in func at SS (worst -68.3 ps, `u_slice5`'s `out_ready`); missed | top-route-12, `make check-flat-timing` |
 | tile rate (`tile_interval_ratio`) | at most 1.0 at both levels | 1.0 at both levels: 8.000 cycles a tile at P = 8 | slice-route-7, sign-off; top bench, workload run |
 | latency, last row in to last beat out | at most 20 cycles | 18 on the workload, 20 worst, which is the derived worst case (specification, Latency) | slice bench, all runs; worst case in `+test=headers` |
 | raw tiles at the AXI4 ports | stated | 8.062 cycles a tile a slice, no gap inside a burst with `wready` high | top bench, raw run, on the revised RTL |
 | slice size | planned 56,000 cells, sign-off allows 1.5 times | 50,173 synthesized (44,638 counted by sign-off's size check), 58,794 placed | slice-route-7, sign-off |
-| top size | planned 34,000 cells, sign-off allows 1.5 times | 40,253 synthesized, 63,247 placed | top-route-11, sign-off |
+| top size | planned 34,000 cells, sign-off allows 1.5 times | 40,253 synthesized, 63,327 placed | top-route-12, sign-off |
 | slice outline (`die_area_um2`) | at most 23,800 um2 | 23,188 um2 (172.8 x 134.19 um) | slice-route-7, sign-off goals |
-| top outline (`die_area_um2`) | at most 276,000 um2 | 269,671 um2 (735.48 x 366.66 um, the L's bounding box); met | top-route-11, sign-off goals |
+| top outline (`die_area_um2`) | at most 276,000 um2 | 269,671 um2 (735.48 x 366.66 um, the L's bounding box); met | top-route-12, sign-off goals |
 | channels between slices | at most 12 um | 10.0 to 10.1 um | top-route-2, `make check-floorplan-top` |
 | SLVT share | at most 35% of cells | slice 16.5%, top 0% | slice-route-7; top-exp-7 |
 | slice utilization | 53% at the start | 53% at the floorplan, 63.2% routed | slice-route-7 |
 | bump split, VDDC to VDD | three to one by count | 32 to 10, VSS 42 | `make top-ir` |
-| static IR at workload power | top 1.9%, slice 0.5%; 3% for the path at 1.25 times the power | slice 0.385% (sign-off); top VDD 5.83%, VSS 3.29%, VDDC 0.52% (sign-off); missed | slice-route-9 and top-route-11, sign-off (earlier own reports: `runs/ir_reports.rst`) |
+| static IR at workload power | top 1.9%, slice 0.5%; 3% for the path at 1.25 times the power | slice 0.385% (sign-off); top VDD 5.42%, VSS 3.37%, VDDC 0.52% (sign-off); missed | slice-route-9 and top-route-12, sign-off (earlier own reports: `runs/ir_reports.rst`) |
 | slice power | stated | 43.5 mW at TT on the workload | slice-route-7, sign-off |
 | mutants | 85% of 30, 70% of 20 in control | slice 29 of 30, 18 of 20; top 30 of 30, 20 of 20 | `signoff run signoff/ptc_slice.toml --only mutants -j 1` on commit `6bbd29d`; `signoff run signoff/ptc_top.toml --only mutants -j 2` on commit `5706bdf` |
 | coverage | 90% of lines and branches | slice 99.7% and 99.7%, top 100% and 100% | slice-route-7, sign-off; top: `--only bench,coverage` on the revised RTL |
@@ -93,7 +90,7 @@ on a date alone. OpenROAD runs at a fixed thread count (8 for the slice's back e
 elsewhere) so that runs repeat on one machine. On a new machine slice-route-9 matched slice-route-7 up
 to the global route but not in the detailed route (`runs/slice_route_9.rst`). The stage settings are in the flow's settings files
 (`flow/slice/settings.tcl`, `flow/top/settings.tcl`), which enter the stamps; the make rules pass only
-paths and a view's corner through the environment. The top's detailed route ends after pass 8 (`drt_end_iteration`) on 14 threads
+paths and a view's corner through the environment. The top's detailed route ends after pass 12 (`drt_end_iteration`) on 14 threads
 (`drt_threads`), and its ECO makes threshold swaps only (`eco_swaps_only`).
 
 Tools needed: the `signoff` command installed on this machine (the project's sign-off; only
@@ -121,47 +118,48 @@ proof also needs SymbiYosys (`sby`) with ABC.
 The design is not signed off. Each item below is a miss, a step not run or a weakness. Each sign-off miss
 stands in `signoff/pending` with its figure.
 
-- Top timing (top-route-11, sign-off, extracted): setup -39.8 ps at SS on 37 endpoints (`slice_enable[5]`
-  into the stream 2 leg's `in_ready`; -21.9 ps in codec_off at `axi0_wready` into port 0's lane 5 read
-  select), hold -59.5 ps at FF on 56 endpoints (`axi2_bid` and `axi2_bvalid` into `u_axi2.b_id_q` and
-  `b_valid_q`, which have setup room for no delay cell), 30 pins over the 0.32 ns slew limit at SS (worst
-  0.376 ns), and port register skew 52.1 ps on 3 registers (`u_axi2.ahead_q[2]`). Flat timing of the final
-  netlists (`make check-flat-timing`): setup -24.7 ps at SS, hold -56.9 ps at FF, and slice port skew over
-  47 ps at port groups of all six slices (worst -72.4 ps at `u_slice5`'s `out_ready`). The global route
+- Top timing (top-route-12, sign-off, extracted): setup -44.4 ps at SS on 35 endpoints (`slice_enable[5]`
+  into the stream 2 leg's `in_ready`; -30.2 ps in codec_off at `u_steer0`'s read pointer into `u_slice1`'s
+  `in_valid`; output setup -16.8 ps at `axi0_awid`), all worse than top-route-11's -39.8, -21.9 and -2.7 ps,
+  on a global route that started worse (-129.7 against -74.6 ps). Hold -25.8 ps at FF on 9 endpoints
+  (`axi2_awready` into `u_axi2.ahead_q`, `read_q` and `aw_valid_q`, and `axi2_wvalid`), which the global
+  route stage's setup guard left without a delay cell; the tree stage now balances the AXI4 control
+  registers ahead of the mean and repairs the AXI4 inputs' hold with a margin, and the global route stage
+  adds delay cells, since the placement estimate had read those paths 60 ps better than the routed layout
+  (`runs/top_route_12.rst`). 42 pins over the 0.32 ns slew limit at SS (worst 0.353 ns) and clock pin slew
+  60.09 ps at TT on 2 clk_ring register pins, against 60 ps (not looked at). Flat timing of the final
+  netlists (`make check-flat-timing`): setup -36.6 ps at SS, hold -23.9 ps at FF, and slice port skew over
+  47 ps at port groups of five slices (worst -68.3 ps at `u_slice5`'s `out_ready`). The global route
   stage's own repair and clock balance stay off: they stopped with EST-0104 and EST-0005 or aborted
   (top-exp-16). The floorplan check misses one item (91.7% of a 5 um window under `u_slice1`'s pins).
-- Top routing. The detailed route ends after pass 8 by a stage setting (`drt_end_iteration`, 98 minutes on
-  14 threads in top-route-11); no route of the revised top has been run to the router's own end. top-route-11
-  left 1,667 markers (`runs/top_route_11.rst`), 1,191 of them at x under 100 um, y = 150 to 165 um, where
-  stream 1's bus to `u_slice3` leaves its band's east end above port 0's lane 3, the next placement's target
-  (`runs/top_exp_31.rst`). Sign-off's routing check finds 1,660 markers (475 shorts), drc 118 markers of 10
-  rules and lvs 83 shorts, where the router's markers stand. The ECO stage used to extract parasitics from
-  the routed database and write it back, which dropped the router's patches; top-route-10's 52,291
-  minimum-area, 15,258 corner-spacing and 47,711 V1 enclosure markers went once the extract stage had its
-  own session. top-exp-32 (the stream 2 leg drawn in by rank) has not been routed.
+- Top routing. The detailed route ends after pass 12 by a stage setting (`drt_end_iteration`, 117 minutes on
+  14 threads in top-route-12), still losing a quarter of its markers a pass; no route of the revised top has
+  been run to the router's own end. top-route-12 left 406 markers, 392 of them at x under 100 um, y = 150 to
+  165 um, where stream 1's bus to `u_slice3` leaves its band's east end above port 0's lane 3, the next
+  placement's target (`runs/top_exp_31.rst`). Sign-off's routing check finds 406 markers (89 shorts), drc 36
+  markers of 7 rules and lvs 33 shorts, where the router's markers stand. top-exp-32 (the stream 2 leg drawn
+  in by rank) has not been routed.
 - Top ECO. The stage makes threshold swaps only (`eco_swaps_only`): on top-route-10 its sizing and hold
   cells helped (hold at FF total -1.81 to -0.20 ns) but its reroute of the moved cells' nets reported over
   four million markers half-way through the router's first pass and was stopped; every net's guides had
   been read again for the straight AXI4 guides, which may have sent the router over every net (not
   checked). The sizing, hold-cell and reroute code stays in `flow/top/eco.tcl` and `eco_sizing.tcl`, switched
-  off by that setting since commit `4ee45eb`.
-- Top sign-off: top-route-11 passes 20 checks, levels (on the signed-off slice) and goals (outline 269,671
-  um2 against 276,000) among them, and gives SIGNOFF FAIL (`runs/top_route_11_signoff.txt`). Besides the
-  items above, ir misses (VDD 5.83%, VSS 3.29% against the 1.9% share, both in the spine's lowest rows along
-  the lower slices, as the project's own report put them on top-route-10, where sign-off could not judge
-  VDD because a pin shape was cut off; cause not found), and record moves
-  from top-route-3's figures. Crossings (the new synchronizer of the core reset copy) and grid (a stale
-  pending row) failed on the configuration and were corrected in it; the full run from commit `c213c11`
-  then gives SIGNOFF OPEN (22 passed). No `--record` run of the top has been made.
-- Project checks on top-route-11's final netlists under `make signoff`: scan flush, acceptance power cycle
-  (all top flops known at every edge after reset), threshold share, clamps, reset fan-out, enables, UPF
-  and every bad input passed; flat timing failed (above).
+  off in the ECO by that setting since commit `4ee45eb`; the hold-cell rule also serves the global route
+  stage, inside its incremental route.
+- Top sign-off: top-route-12 gives SIGNOFF OPEN with 22 checks passed, levels (on the signed-off slice),
+  goals (outline 269,671 um2 against 276,000) and crossings among them (`runs/top_route_12_signoff.txt`).
+  Besides the items above, ir misses (VDD 5.42%, VSS 3.37% against the 1.9% share, both in the spine's
+  lowest rows along the lower slices; cause not found), and record moves from top-route-3's figures. No
+  `--record` run of the top has been made.
+- Project checks on top-route-12's final netlists under `make signoff`: scan flush, acceptance power cycle
+  (all top flops known at every edge after reset), threshold share, clamps, reset fan-out, enables, UPF,
+  top IR and every bad input passed; flat timing and the floorplan check failed (above).
 - Testbench of the codec-off and status repairs: the power_cycle, ring_reset and core_reset runs hold the
   new checks (drain after a disable under back-pressure, idle after an update, status during a core
   reset); they failed on the RTL before the repair (commit `0444115`) and pass now. Broken RTL copies of
   the three repairs are in `make test-bench-bad` (`drain_gate`, `stale_idle`, `reset_view`), which has not
-  been run to its end since they were added. The full sign-off run of top-route-11 read the bench before
-  its last change (commit `a6ea643`); the bench of this commit passed `--only design,bench`.
+  been run to its end since they were added. The sign-off of top-route-12 ran the bench of this commit
+  (bench 16 of 16 items).
 - Finding C10 of the design review is fixed on branch `c10-work` and not in the design. Its slice
   (slice-route-8, `runs/slice_route_8.rst`) met timing but failed sign-off on 11 data slews and on the
   clock of one staging leaf (port skew 66.6 ps, slew 69.5 ps at TT). On branch `eco-work` the slice's
