@@ -99,8 +99,10 @@ the added hold cells don't touch (they went in after that figure). The final set
 than top-route-11's: the worst endpoints are again the stream 2 leg's ``in_ready``, ``full_q`` and ``read_q``
 (``slice_enable[5]`` and the leg's read pointer), then port 2's lane gate enables.
 
-Hold at FF is left on 9 endpoints, worst -25.8 ps at ``u_axi2.ahead_q[0]`` (``axi2_awready``), whose setup
-slack at global route (19 to 27 ps) kept the delay cell out.
+Hold at FF is left on 9 endpoints, worst -25.8 ps at ``u_axi2.ahead_q[0]`` (``axi2_awready``). At global
+route ``u_axi2.ahead_q[0..2]`` (setup slack 19 to 27 ps) and ``axi2_wvalid`` (40 ps) had too little setup
+slack for any delay cell, ``u_axi2.aw_valid_q[0]`` got the 17 ps cell where it needed 23, and ``read_q`` got
+cells that covered its global-route shortfall but not the routed one.
 
 Sign-off
 --------
@@ -152,7 +154,7 @@ SIGNOFF PASS. The top gave SIGNOFF OPEN with 22 checks passed, every miss on its
 
 The AXI4 paths of the miss are mended: hold at FF falls from -59.5 to -25.8 ps and from 56 endpoints to 9, all
 of them on ``axi2_awready`` into ``u_axi2.ahead_q``, ``read_q`` and ``aw_valid_q`` and on ``axi2_wvalid``,
-which the global route stage's setup guard left without a cell. Port register skew passes at every corner.
+which the global route stage left without a cell or with one too small. Port register skew passes at every corner.
 The longer route took the router's markers from 1,652 to 406 and the LVS shorts from 83 to 33, with no short
 between the supplies. What stays where the markers stand is the stream 1 band corner (x = 80 to 84 um,
 y = 155 to 158 um) that every route of the revised top has shown.

@@ -122,8 +122,9 @@ stands in `signoff/pending` with its figure.
   into the stream 2 leg's `in_ready`; -30.2 ps in codec_off at `u_steer0`'s read pointer into `u_slice1`'s
   `in_valid`; output setup -16.8 ps at `axi0_awid`), all worse than top-route-11's -39.8, -21.9 and -2.7 ps,
   on a global route that started worse (-129.7 against -74.6 ps). Hold -25.8 ps at FF on 9 endpoints
-  (`axi2_awready` into `u_axi2.ahead_q`, `read_q` and `aw_valid_q`, and `axi2_wvalid`), which the global
-  route stage's setup guard left without a delay cell; the tree stage now balances the AXI4 control
+  (`axi2_awready` into `u_axi2.ahead_q`, `read_q` and `aw_valid_q`, and `axi2_wvalid`), which at global
+  route had too little setup slack for a delay cell (`ahead_q`, `axi2_wvalid`) or took one too small under
+  the setup guard (`aw_valid_q[0]`) or for the routed parasitics (`read_q`); the tree stage now balances the AXI4 control
   registers ahead of the mean and repairs the AXI4 inputs' hold with a margin, and the global route stage
   adds delay cells, since the placement estimate had read those paths 60 ps better than the routed layout
   (`runs/top_route_12.rst`). 42 pins over the 0.32 ns slew limit at SS (worst 0.353 ns) and clock pin slew
