@@ -24,7 +24,7 @@ TOP_VIEWS := $(addprefix $(TOP_BUILD)/views/,ptc_top.gds ptc_top.lef ptc_top.v p
 	ptc_top.func.sdc ptc_top.codec_off.sdc ptc_top.shift.sdc $(foreach corner,slow typ fast,ptc_top_$(corner).spef ptc_top_$(corner).lib))
 
 .PHONY: top-synth top-floorplan top-scan top-place top-picture top-ir top-bumps-bad \
-	top-stitch top-cts top-global-route top-route top-eco top-final top-gds top-views top-picture-routed \
+	top-stitch top-cts top-global-route top-route top-eco top-eco-route top-final top-gds top-views top-picture-routed \
 	check-floorplan-top check-floorplan-top-bad clean-top
 
 top-synth: $(TOP_BUILD)/1_synth.v
@@ -38,6 +38,7 @@ top-cts: $(TOP_BUILD)/4_2_cts.odb
 top-global-route: $(TOP_BUILD)/5_1_grt.odb
 top-route: $(TOP_BUILD)/5_2_route.odb
 top-eco: $(TOP_BUILD)/5_3_eco.odb
+top-eco-route: $(TOP_BUILD)/5_4_eco_route.odb
 top-final: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/reports/final_timing_SS.txt $(TOP_BUILD)/reports/final_timing_FF.txt
 top-gds: $(TOP_BUILD)/6_final.gds
 top-views: $(TOP_VIEWS)
@@ -140,6 +141,12 @@ $(TOP_BUILD)/5_2_route.spef: $(TOP_STAMPS)/extract
 $(TOP_STAMPS)/eco: $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/5_2_route.spef flow/top/eco.tcl flow/top/eco_sizing.tcl flow/top/port_guides.tcl flow/common/eco.tcl $(TOP_BACKEND) $(TOP_SDC) $(TOP_SLICE_LIBS)
 $(TOP_BUILD)/5_3_eco.odb: $(TOP_STAMPS)/eco
 	$(call top_run,5_3_eco,$(TOP_OPENROAD) flow/top/eco.tcl)
+
+# An ECO on the ECO stage's database that needs new wires, rerouting only the changed nets. It is not part of the
+# build: on top-route-12 its delay cells cost port 2's write-address registers more setup than the guard allowed.
+$(TOP_STAMPS)/eco_route: $(TOP_BUILD)/5_3_eco.odb $(TOP_BUILD)/5_2_route.spef flow/top/eco_route.tcl flow/top/eco_route_detail.tcl flow/top/eco_sizing.tcl flow/common/eco.tcl $(TOP_BACKEND) $(TOP_SDC) $(TOP_SLICE_LIBS)
+$(TOP_BUILD)/5_4_eco_route.odb: $(TOP_STAMPS)/eco_route
+	$(call top_run,5_4_eco_route,$(TOP_OPENROAD) flow/top/eco_route.tcl)
 
 $(TOP_STAMPS)/final: $(TOP_BUILD)/5_3_eco.odb flow/top/final.tcl $(TOP_BACKEND) $(TOP_SDC) $(TOP_SLICE_LIBS)
 $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.sdc \
