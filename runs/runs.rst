@@ -609,3 +609,13 @@ standard-cell area without the SRAMs. The record of each run is in the file name
      - 406 after pass 12; 406 and 89 shorts at sign-off
      - 63,327 cells, 11,210
      - top_route_12.rst
+   * - top-eco-1
+     - ptc_top
+     - ECO on top-route-12's ECO database outside the build (clock pins moved, 35 clock buffers, 51 delay cells, changed nets rerouted to pass 12), final stage
+     - -63.9
+     - -0.79
+     - +1.2
+     - not run
+     - 425 after pass 12
+     - 63,413 cells, 11,216
+     - top_eco_1.rst

@@ -33,7 +33,9 @@ gives SIGNOFF OPEN with 22 checks passed (`runs/top_route_12_signoff.txt`), and 
 `signoff/pending` with its figure: setup -44.4 ps at SS on 35 of 29,394 endpoints, hold -25.8 ps at FF on 9,
 42 pins over the slew limit at SS, clock pin slew 60.09 ps at TT on 2 pins, 406 markers in the routing check,
 36 in drc and 33 shorts at lvs (all where the detailed route left its markers), and IR drop of VDD 5.42% and
-VSS 3.37%. RTL freeze
+VSS 3.37%. An ECO on that layout which reroutes only the nets it changes (top-eco-1, `runs/top_eco_1.rst`)
+met hold at FF but cost port 2's write-address registers up to 110 ps of setup, so it is kept out of the build.
+RTL freeze
 is declared at commit `9b6f986`: later RTL changes need a reason from a report, a review or a failing test,
 and the top's changes since carry top-route-4's report and the design review as theirs.
 
@@ -91,7 +93,9 @@ elsewhere) so that runs repeat on one machine. On a new machine slice-route-9 ma
 to the global route but not in the detailed route (`runs/slice_route_9.rst`). The stage settings are in the flow's settings files
 (`flow/slice/settings.tcl`, `flow/top/settings.tcl`), which enter the stamps; the make rules pass only
 paths and a view's corner through the environment. The top's detailed route ends after pass 12 (`drt_end_iteration`) on 14 threads
-(`drt_threads`), and its ECO makes threshold swaps only (`eco_swaps_only`).
+(`drt_threads`), and its ECO makes threshold swaps only (`eco_swaps_only`). `make top-eco-route` runs a
+further ECO outside the build (`flow/top/eco_route.tcl`): clock pins moved to a nearer leaf buffer, clock
+buffers for setup and delay cells for hold, with only the changed nets rerouted.
 
 Tools needed: the `signoff` command installed on this machine (the project's sign-off; only
 SIGNOFF PASS is signed off), Yosys with `read_slang`, OpenROAD with OpenSTA, Verilator, Icarus
@@ -127,8 +131,11 @@ stands in `signoff/pending` with its figure.
   the setup guard (`aw_valid_q[0]`) or for the routed parasitics (`read_q`); the tree stage now balances the AXI4 control
   registers ahead of the mean and repairs the AXI4 inputs' hold with a margin, and the global route stage
   adds delay cells, since the placement estimate had read those paths 60 ps better than the routed layout
-  (`runs/top_route_12.rst`). 42 pins over the 0.32 ns slew limit at SS (worst 0.353 ns) and clock pin slew
-  60.09 ps at TT on 2 clk_ring register pins, against 60 ps (not looked at). Flat timing of the final
+  (`runs/top_route_12.rst`). At the ECO stage's database the cell for `ahead_q` and `axi2_wvalid` fits in
+  front of the awready select's input, which has 165 ps of setup slack of its own (`runs/top_eco_1.rst`).
+  42 pins over the 0.32 ns slew limit at SS (worst 0.353 ns) and clock pin slew 60.09 ps at TT on 2 clk_ring
+  register pins, against 60 ps: `config_hold[133]` and `[134]` hang on a leaf buffer 77 um away, with another
+  leaf of the same parent 3 um from them. Flat timing of the final
   netlists (`make check-flat-timing`): setup -36.6 ps at SS, hold -23.9 ps at FF, and slice port skew over
   47 ps at port groups of five slices (worst -68.3 ps at `u_slice5`'s `out_ready`). The global route
   stage's own repair and clock balance stay off: they stopped with EST-0104 and EST-0005 or aborted
@@ -140,13 +147,15 @@ stands in `signoff/pending` with its figure.
   placement's target (`runs/top_exp_31.rst`). Sign-off's routing check finds 406 markers (89 shorts), drc 36
   markers of 7 rules and lvs 33 shorts, where the router's markers stand. top-exp-32 (the stream 2 leg drawn
   in by rank) has not been routed.
-- Top ECO. The stage makes threshold swaps only (`eco_swaps_only`): on top-route-10 its sizing and hold
-  cells helped (hold at FF total -1.81 to -0.20 ns) but its reroute of the moved cells' nets reported over
-  four million markers half-way through the router's first pass and was stopped; every net's guides had
-  been read again for the straight AXI4 guides, which may have sent the router over every net (not
-  checked). The sizing, hold-cell and reroute code stays in `flow/top/eco.tcl` and `eco_sizing.tcl`, switched
-  off in the ECO by that setting since commit `4ee45eb`; the hold-cell rule also serves the global route
-  stage, inside its incremental route.
+- Top ECO. The ECO stage makes threshold swaps only (`eco_swaps_only`). Its reroute on top-route-10 reported
+  over four million markers because every net had guides: the router then started over on the whole top
+  (331,247 wires in track assignment, as in the full route). `flow/top/eco_route.tcl` (`make top-eco-route`,
+  outside the build) keeps guides on the changed nets only and routes in a session of its own. On
+  top-route-12 (top-eco-1) it moved 3 clock pins, added 35 clock buffers and 51 delay cells, routed to 425
+  markers (406 before) in 5,246 s. Sign-off's slack check on its final database (`--only
+  slack,clocks,electrical`) found hold met in every mode and corner, but setup at -63.9 ps at
+  `u_axi2.aw_read_q[1]`, since its setup guard reads the route's parasitics of nets that it then changes. The sizing, hold-cell and reroute code in `flow/top/eco.tcl` stays off
+  under `eco_swaps_only`; the hold-cell rule of `eco_sizing.tcl` also serves the global route stage.
 - Top sign-off: top-route-12 gives SIGNOFF OPEN with 22 checks passed, levels (on the signed-off slice),
   goals (outline 269,671 um2 against 276,000) and crossings among them (`runs/top_route_12_signoff.txt`).
   Besides the items above, ir misses (VDD 5.42%, VSS 3.37% against the 1.9% share, both in the spine's
