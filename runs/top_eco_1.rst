@@ -132,6 +132,12 @@ sign-off), so port register skew and clock pin slew on this layout are not known
 session on the final database with its typical parasitics, the moved clock pins of ``config_hold[133]`` and
 ``config_hold[134]`` read 15.6 ps of slew at TT, against 60.09 ps on top-route-12.
 
+``make check-flat-timing`` on the final netlists of this layout failed: setup -64.6 ps at SS (the same
+path), hold met at SS and FF (+0.8 ps at FF), and slice port skew over 47 ps at port groups of five slices,
+worst +89.3 ps at ``u_slice5``'s ``out_kind[0]`` and +81.5 ps at ``u_slice4``'s (top-route-12: -68.3 ps at
+``u_slice5``'s ``out_ready``). The clock buffers delay top registers that capture from those slice outputs, so
+the ECO's skew rule must also hold the slice port skew, which its session does not see.
+
 Not run on this layout: the full sign-off, ``make signoff``, the DRC and LVS checks. The ECO stays out of the
 build until its guard reads setup with wire estimates for the changed nets (global-route parasitics of those
 nets, or a margin for the new wire) and the cells no longer stack on one path across rounds.

@@ -154,7 +154,9 @@ stands in `signoff/pending` with its figure.
   top-route-12 (top-eco-1) it moved 3 clock pins, added 35 clock buffers and 51 delay cells, routed to 425
   markers (406 before) in 5,246 s. Sign-off's slack check on its final database (`--only
   slack,clocks,electrical`) found hold met in every mode and corner, but setup at -63.9 ps at
-  `u_axi2.aw_read_q[1]`, since its setup guard reads the route's parasitics of nets that it then changes. The sizing, hold-cell and reroute code in `flow/top/eco.tcl` stays off
+  `u_axi2.aw_read_q[1]`, since its setup guard reads the route's parasitics of nets that it then changes, and
+  flat timing put slice port skew at +89.3 ps (`u_slice5`'s `out_kind[0]`), since its clock buffers delay top
+  registers that capture from the slices. The sizing, hold-cell and reroute code in `flow/top/eco.tcl` stays off
   under `eco_swaps_only`; the hold-cell rule of `eco_sizing.tcl` also serves the global route stage.
 - Top sign-off: top-route-12 gives SIGNOFF OPEN with 22 checks passed, levels (on the signed-off slice),
   goals (outline 269,671 um2 against 276,000) and crossings among them (`runs/top_route_12_signoff.txt`).
