@@ -142,13 +142,13 @@ $(TOP_STAMPS)/eco: $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/5_2_route.spef flow/t
 $(TOP_BUILD)/5_3_eco.odb: $(TOP_STAMPS)/eco
 	$(call top_run,5_3_eco,$(TOP_OPENROAD) flow/top/eco.tcl)
 
-# An ECO on the ECO stage's database that needs new wires, rerouting only the changed nets. It is not part of the
-# build: on top-route-12 its delay cells cost port 2's write-address registers more setup than the guard allowed.
+# The ECO that needs new wires (clock pin moves, delay cells), on the ECO stage's database, rerouting only the
+# changed nets.
 $(TOP_STAMPS)/eco_route: $(TOP_BUILD)/5_3_eco.odb $(TOP_BUILD)/5_2_route.spef flow/top/eco_route.tcl flow/top/eco_route_detail.tcl flow/top/eco_sizing.tcl flow/common/eco.tcl $(TOP_BACKEND) $(TOP_SDC) $(TOP_SLICE_LIBS)
 $(TOP_BUILD)/5_4_eco_route.odb: $(TOP_STAMPS)/eco_route
 	$(call top_run,5_4_eco_route,$(TOP_OPENROAD) flow/top/eco_route.tcl)
 
-$(TOP_STAMPS)/final: $(TOP_BUILD)/5_3_eco.odb flow/top/final.tcl $(TOP_BACKEND) $(TOP_SDC) $(TOP_SLICE_LIBS)
+$(TOP_STAMPS)/final: $(TOP_BUILD)/5_4_eco_route.odb flow/top/final.tcl $(TOP_BACKEND) $(TOP_SDC) $(TOP_SLICE_LIBS)
 $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.sdc \
 		$(foreach corner,slow typ fast,$(TOP_BUILD)/6_final_$(corner).spef) &: $(TOP_STAMPS)/final
 	$(call top_run,6_final,$(TOP_OPENROAD) flow/top/final.tcl)

@@ -4,7 +4,8 @@
 # Work that reads different inputs runs side by side: the slice's sign-off while the top is built, and the own
 # checks on the final netlists while the top's sign-off runs. Every step runs even when an earlier one fails, unless
 # a level could not be built; the script fails if any step did not pass. SIGNOFF OPEN counts as passed here,
-# because its open items are the ones listed in signoff/pending.
+# because its open items are the ones listed in signoff/pending. The top's sign-off writes its figures to
+# runs/signoff.csv (--record).
 set -u
 cd "$(dirname "$0")/.."
 
@@ -71,7 +72,7 @@ if grep -q '^FAIL top_views' "$results"; then
     exit 1
 fi
 
-step signoff_top signoff run signoff/ptc_top.toml -j 8 &
+step signoff_top signoff run signoff/ptc_top.toml -j 8 --record &
 top_signoff=$!
 own_checks
 wait "$top_signoff"

@@ -7,8 +7,9 @@ set_thread_count $threads
 file mkdir $report_dir
 
 # The threshold swaps of the ECO stage keep the routing. This ECO adds what needs new wires (clock pins moved to a
-# nearer leaf buffer, clock buffers for setup, hold cells) and reroutes only the nets that it changed. It is not
-# part of the build: its setup guard reads the route's parasitics of nets that it then changes.
+# nearer leaf buffer or up one balance buffer, clock buffers for setup, hold cells) and reroutes only the nets that
+# it changed. Its guards read the route's parasitics, which leave out the changed nets' new wires, so each keeps a
+# margin for them.
 read_db $build_dir/5_3_eco.odb
 source $platform_dir/liberty_suppressions.tcl
 define_corners slow fast
@@ -95,12 +96,80 @@ foreach net [$block getNets] {
 }
 close $report
 
+# earlier clocks for late launches into the slices
+# The registers that drive the slices' control ports sit behind balance buffers and launch later than the slices'
+# registers capture (flat timing of top-eco-1's final netlists, whose clocks at these registers are top-route-12's:
+# u_slice5's out_ready -68.3 ps, rst_n -67.5 ps, cfg_enable and in_ready -50.8 ps, u_slice4's out_ready -60.5 ps,
+# against 47 ps), and the latest of them, slice_enable[5], starts the worst setup path, through u_slice5's in_ready
+# into the stream 2 leg. Each named register's clock pin moves up one balance buffer, to that buffer's input net,
+# where the setup slack at its data pin (SS) and the hold slack at its outputs (FF) leave room for the earlier clock
+# and no top port reaches its data pin or is reached from it.
+set advance_registers {slice_enable[5]$_DFF_P_ slice_rst_n[5]$_DFF_P_ out_ready[5]$_SDFF_PN0_ out_ready[4]$_SDFF_PN0_}
+set advance_margin 15.0
+set report [open $report_dir/eco_route_clock_advance.txt w]
+set advance_moves {}
+foreach register $advance_registers {
+    set cell [get_cells $register]
+    set inst [sta::sta_to_db_inst $cell]
+    set iterm [$inst findITerm CLK]
+    set net [$iterm getNet]
+    set driver ""
+    foreach pin [$net getITerms] {
+        if {[$pin getIoType] eq "OUTPUT"} {
+            set driver [$pin getInst]
+        }
+    }
+    if {$driver eq "" || ![string match *balance* [$driver getName]]} {
+        puts $report "$register on [$net getName]: no balance buffer drives it, left"
+        continue
+    }
+    set parent [[$driver findITerm A] getNet]
+    set clock_pin [get_pins [get_full_name $cell]/CLK]
+    set driver_input [get_pins [$driver getName]/A]
+    set early_slow [expr {([get_property $clock_pin arrival_max_rise] - \
+        [get_property $driver_input arrival_max_rise])}]
+    set early_fast [expr {([get_property $clock_pin arrival_min_rise] - \
+        [get_property $driver_input arrival_min_rise])}]
+    # the data pin: the scan pins are timed in shift mode only
+    set data_pin [get_pins [get_full_name $cell]/D]
+    set setup_slack [get_property $data_pin slack_max]
+    set outputs [get_pins -of_objects $cell -filter "direction == output"]
+    set hold_slack 1e9
+    foreach pin $outputs {
+        set slack [get_property $pin slack_min]
+        if {[string is double -strict $slack]} {
+            set hold_slack [expr {min($hold_slack, $slack)}]
+        }
+    }
+    set at_port 0
+    foreach pin [concat [get_fanout -from $outputs -flat -endpoints_only -trace_arcs enabled] \
+            [get_fanin -to $data_pin -flat -startpoints_only -trace_arcs enabled]] {
+        if {[string first / [get_full_name $pin]] < 0} {
+            set at_port 1
+        }
+    }
+    set figures [format "clock %.1f ps earlier at SS, %.1f ps at FF; setup %.1f ps, output hold %.1f ps" \
+        $early_slow $early_fast $setup_slack $hold_slack]
+    if {$at_port || $setup_slack < $early_slow + $advance_margin || $hold_slack < $early_fast + $advance_margin} {
+        puts $report "$register: $figures[expr {$at_port ? ", a top port register" : ""}], left"
+        continue
+    }
+    lappend advance_moves [list $register $iterm $net $parent $figures]
+}
+foreach move $advance_moves {
+    lassign $move register iterm net parent figures
+    $iterm disconnect
+    $iterm connect $parent
+    dict set clock_nets [$net getName] $net
+    dict set clock_nets [$parent getName] $parent
+    puts $report "$register from [$net getName] to [$parent getName]: $figures"
+}
+close $report
+
 # late clocks for early captures
 # A register that misses setup takes a clock buffer in front of its clock pin, one a round, where its own outputs'
-# setup slack and its hold slack at FF leave room for it (top-route-12: port 2's lane clock-gate enables, with 420
-# ps and more of setup slack at their outputs). In place, each buffer delayed the clock by 22 to 32 ps at SS and 9
-# to 14 ps at FF, and gained 13 to 15 ps of setup. Registers that a top port reaches, or that reach one, are left
-# out, since sign-off holds port registers' clocks to the mean.
+# setup slack and its hold slack at FF leave room for it. In place (top-eco-1), each buffer delayed the clock by 22
+# to 32 ps at SS and 9 to 14 ps at FF, and gained 13 to 15 ps of setup.
 set skew_buffer BUFx2_ASAP7_75t_L
 set skew_delay_slow 15.0
 set skew_delay_fast 12.0
@@ -121,18 +190,26 @@ for {set round 0} {$round < $skew_rounds} {incr round} {
         set register [file dirname $name]
         set clock_pin [get_pins -quiet $register/CLK]
         if {$clock_pin eq "" || [string first / $name] < 0} continue
-        # registers at the top's ports, by their fan-in and fan-out
+        # Registers at the top's ports and at the slices' ports, by their fan-in (through a slice's arcs) and
+        # fan-out, are left out: sign-off holds port registers' clocks to the mean, and a later clock at a register
+        # that captures from a slice or launches into one moves the slice port skew (top-eco-1: with port 2's lane
+        # clock-gate enables delayed, u_slice5's out_kind[0] stood at +89.3 ps in flat timing, against 47 ps).
         set outputs [get_pins -quiet -of_objects [get_cells $register] -filter "direction == output"]
-        set at_port 0
+        set at_port ""
+        set cell_pins {}
         foreach pin [concat [get_fanout -from $outputs -flat -endpoints_only -trace_arcs enabled] \
-                [get_fanin -to $end_pin -flat -startpoints_only -trace_arcs enabled]] {
+                [get_fanin -to $end_pin -flat -trace_arcs enabled]] {
             if {[string first / [get_full_name $pin]] < 0} {
-                set at_port 1
-                break
+                set at_port "a top port"
+            } else {
+                lappend cell_pins $pin
             }
         }
-        if {$at_port} {
-            puts $report [format "round %d: %s setup %.1f ps, a port register, left" $round $name $setup_slack]
+        if {$at_port eq "" && [llength [get_cells -quiet -of_objects $cell_pins -filter "ref_name == ptc_slice"]]} {
+            set at_port "a slice port"
+        }
+        if {$at_port ne ""} {
+            puts $report [format "round %d: %s setup %.1f ps, at %s, left" $round $name $setup_slack $at_port]
             continue
         }
         set output_slack 1e9
@@ -171,32 +248,52 @@ close $report
 # hold cells
 # Delay cells with their delay at FF in ps (measured in top-exp-26), smallest first. A cell goes in front of the
 # endpoint, or of the first cell input further up the worst hold path that is on a path as short (hold slack within
-# 1 ps) and whose own setup slack is 2.5 times the cell's delay: an endpoint's setup slack may come from other
-# paths (top-route-12: u_axi2.ahead_q[0] had 39 ps of setup, the awready select's input 165 ps). Endpoints of the
-# AXI4 inputs are held to 10 ps more, as at global route.
+# 1 ps): an endpoint's setup slack may come from other paths (top-route-12: u_axi2.ahead_q[0] had 39 ps of setup, the
+# awready select's input 165 ps). Endpoints of the AXI4 inputs are held to 10 ps more, as at global route.
+# The setup guard reads the route's parasitics, which leave out the new cell's wires and the reroute of the net in
+# front of it (top-eco-1: an HB1 chosen at 46.5 ps of setup ended at -63.9 ps). So the pin's setup slack at SS must
+# be 3 times the cell's delay at FF and 25 ps more, and the worst setup slack through the driver of the pin's net,
+# whose every load the reroute moves, must be 25 ps (top-route-12: the awready port buffer's net, 13 pins, carries
+# the hold paths into u_axi2.ahead_q and, through u_awready_n, the setup path into aw_read_q at 3.3 ps). A cell is
+# sized for the endpoint's whole need, and a later round adds none on a path that already runs through an added
+# cell, so that cells no longer stack.
 set delay_cells {HB1xp67_ASAP7_75t_R 17 HB2xp67_ASAP7_75t_R 26 HB3xp67_ASAP7_75t_R 32 HB4xp67_ASAP7_75t_R 41}
 set hold_target 4.0
 set hold_port_pattern axi*
 set hold_port_extra 10.0
-set hold_guard 2.5
-set hold_rounds 4
+set hold_guard 3.0
+set hold_guard_margin 25.0
+set hold_driver_setup 25.0
+set hold_rounds 2
 set hold_site_pins 20
-proc hold_cell_site {endpoint hold_slack need cells guard} {
+proc hold_cell_site {endpoint hold_slack need cells} {
     set path [lindex [find_timing_paths -path_delay min -corner fast -to $endpoint] 0]
     set pins {}
     foreach point [lreverse [get_property $path points]] {
         lappend pins [get_property $point pin]
     }
     foreach pin $pins {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm ni {"" NULL} && ![dict exists $::existing [[$iterm getInst] getName]]} {
+            return stacked
+        }
+    }
+    foreach pin $pins {
         if {[get_property $pin direction] ne "input" || [sta::sta_to_db_pin $pin] in {"" NULL}} continue
         # A cell in front of one load reroutes the driver's whole net: only small nets take one.
-        if {[llength [[[sta::sta_to_db_pin $pin] getNet] getITerms]] > $::hold_site_pins} continue
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        if {[llength [$net getITerms]] > $::hold_site_pins} continue
         set pin_hold [get_property $pin slack_min]
         if {$pin_hold > $hold_slack + 1.0} break
         set pin_setup [get_property $pin slack_max]
+        set driver_setup 1e9
+        foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+            set driver_setup [expr {min($driver_setup, [get_property $driver slack_max])}]
+        }
+        if {$driver_setup < $::hold_driver_setup} continue
         set choice ""
         foreach {cell delay} $cells {
-            if {$pin_setup < $guard * $delay} break
+            if {$pin_setup < $::hold_guard * $delay + $::hold_guard_margin} break
             set choice $cell
             if {$delay >= $need} break
         }
@@ -229,7 +326,11 @@ for {set round 0} {$round < $hold_rounds} {incr round} {
             puts $report "round $round: $name is a port, left"
             continue
         }
-        set site [hold_cell_site $end_pin $hold_slack [expr {$goal - $hold_slack}] $delay_cells $hold_guard]
+        set site [hold_cell_site $end_pin $hold_slack [expr {$goal - $hold_slack}] $delay_cells]
+        if {$site eq "stacked"} {
+            puts $report [format "round %d: %s hold %.1f ps, its path has a cell, left" $round $name $hold_slack]
+            continue
+        }
         if {$site eq ""} {
             puts $report [format "round %d: %s hold %.1f ps, left" $round $name $hold_slack]
             continue
@@ -327,7 +428,7 @@ if {[llength $unguided] > 0} {
 
 # The detailed route runs in a session of its own, so that an attempt that stops leaves nothing behind.
 set drc_report $report_dir/eco_route_drc.rpt
-for {set attempt 1} {$attempt <= 4} {incr attempt} {
+for {set attempt 1} {$attempt <= 6} {incr attempt} {
     write_db $build_dir/5_4_eco_unrouted.odb
     file delete $drc_report
     set log $build_dir/logs/5_4_eco_route_detail_$attempt.log
@@ -335,7 +436,7 @@ for {set attempt 1} {$attempt <= 4} {incr attempt} {
         message]
     if {!$failed} break
     set pins [regexp -all -inline {Pin (\S+) does not have access point} [exec cat $log]]
-    if {[llength $pins] == 0 || $attempt == 4} {
+    if {[llength $pins] == 0 || $attempt == 6} {
         error "eco route: detailed route failed on attempt $attempt, see $log"
     }
     foreach {match pin} $pins {

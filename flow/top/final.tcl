@@ -5,7 +5,7 @@ source flow/common/timing_report.tcl
 set_thread_count $threads
 file mkdir $report_dir
 
-read_db $build_dir/5_3_eco.odb
+read_db $build_dir/5_4_eco_route.odb
 source $platform_dir/liberty_suppressions.tcl
 define_corners slow fast
 foreach library [corner_libs SS] { read_liberty -corner slow $library }
