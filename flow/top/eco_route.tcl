@@ -102,8 +102,8 @@ close $report
 # u_slice5's out_ready -68.3 ps, rst_n -67.5 ps, cfg_enable and in_ready -50.8 ps, u_slice4's out_ready -60.5 ps,
 # against 47 ps), and the latest of them, slice_enable[5], starts the worst setup path, through u_slice5's in_ready
 # into the stream 2 leg. Each named register's clock pin moves up one balance buffer, to that buffer's input net,
-# where the setup slack at its data pin (SS) and the hold slack at its outputs (FF) leave room for the earlier clock
-# and no top port reaches its data pin or is reached from it.
+# where the setup slack at its data pin (SS) and the hold slack at the loads of its outputs (FF) leave room for the
+# earlier clock and no top port reaches its data pin or is reached from it.
 set advance_registers {slice_enable[5]$_DFF_P_ slice_rst_n[5]$_DFF_P_ out_ready[5]$_SDFF_PN0_ out_ready[4]$_SDFF_PN0_}
 set advance_margin 15.0
 set report [open $report_dir/eco_route_clock_advance.txt w]
@@ -133,9 +133,12 @@ foreach register $advance_registers {
     # the data pin: the scan pins are timed in shift mode only
     set data_pin [get_pins [get_full_name $cell]/D]
     set setup_slack [get_property $data_pin slack_max]
+    # hold at the loads other than scan inputs: a scan input that the earlier launch takes under the target gets
+    # a delay cell below
     set outputs [get_pins -of_objects $cell -filter "direction == output"]
     set hold_slack 1e9
-    foreach pin $outputs {
+    foreach pin [get_fanout -from $outputs -flat -endpoints_only -trace_arcs enabled] {
+        if {[string match */SI [get_full_name $pin]]} continue
         set slack [get_property $pin slack_min]
         if {[string is double -strict $slack]} {
             set hold_slack [expr {min($hold_slack, $slack)}]
