@@ -139,9 +139,13 @@ foreach register $advance_registers {
     set hold_slack 1e9
     foreach pin [get_fanout -from $outputs -flat -endpoints_only -trace_arcs enabled] {
         if {[string match */SI [get_full_name $pin]]} continue
-        set slack [get_property $pin slack_min]
-        if {[string is double -strict $slack]} {
-            set hold_slack [expr {min($hold_slack, $slack)}]
+        # the register's own paths: an endpoint's slack may come from another start (top-route-12: out_ready[5]
+        # reaches u_axi2.ahead_q, whose -25.5 ps come from axi2_awready)
+        foreach path [find_timing_paths -path_delay min -corner fast -from $cell -to $pin] {
+            set slack [get_property $path slack]
+            if {[string is double -strict $slack]} {
+                set hold_slack [expr {min($hold_slack, $slack)}]
+            }
         }
     }
     set at_port 0
