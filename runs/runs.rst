@@ -619,3 +619,13 @@ standard-cell area without the SRAMs. The record of each run is in the file name
      - 425 after pass 12
      - 63,413 cells, 11,216
      - top_eco_1.rst
+   * - top-eco-2
+     - ptc_top
+     - sign-off, OPEN (make signoff with the route ECO in the build: slice control registers' clocks one balance buffer earlier, 18 delay cells under a stricter guard, changed nets rerouted to pass 12)
+     - -36.6
+     - -0.50
+     - -25.8
+     - not run
+     - 419 after pass 12; 419 and 93 shorts at sign-off
+     - 63,345 cells, 11,211
+     - top_eco_2.rst

@@ -20,17 +20,17 @@ ptc_top,bench_pixels_per_cycle,8
 ptc_top,bench_raw_axi_tile_interval_cycles,8.062
 ptc_top,bench_raw_tile_interval_cycles,8.016
 ptc_top,bench_tile_interval_cycles,8
-ptc_top,cell_area_um2,9357.33
-ptc_top,core_area_um2,268167
-ptc_top,die_area_um2,268958
-ptc_top,excepted_endpoints,1572
+ptc_top,cell_area_um2,11211.2
+ptc_top,core_area_um2,268879
+ptc_top,die_area_um2,269671
+ptc_top,excepted_endpoints,1578
 ptc_top,exceptions,21
-ptc_top,hold_slack_ns,-0.080771
+ptc_top,hold_slack_ns,-0.025787
 ptc_top,max_delays_ns,15.943
 ptc_top,period_ns,0.943
-ptc_top,power_mw,287.146
-ptc_top,setup_slack_ns,-0.542528
-ptc_top,synth_cells,38802
+ptc_top,power_mw,309.136
+ptc_top,setup_slack_ns,-0.036576
+ptc_top,synth_cells,40253
 ptc_top,tile_interval_ratio,1
-ptc_top,timed_endpoints,76952
-ptc_top,wire_length_um,2.02934e+06
+ptc_top,timed_endpoints,88779
+ptc_top,wire_length_um,1.98305e+06

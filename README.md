@@ -10,10 +10,10 @@ top stays on VDD. The design targets ASAP7 at 1.06 GHz and is built as two level
 
 ![ptc_top routed](doc/images/ptc_top_routed.png)
 
-The routed top (run top-route-12, drawn by `make top-picture-routed`): the six slices in light blue with
+The routed top (run top-eco-2, drawn by `make top-picture-routed`): the six slices in light blue with
 the top's straps over them, two above and four below the spine, the north-east notch blocked, compositor
 pins on the west edge, AXI4 pins along the whole south edge, and ring and scan pins on the north edge. Its
-detailed route ends after pass 12 (a stage setting) and left 406 markers.
+detailed route ends after pass 12 (a stage setting) and left 406 markers, the route ECO's reroute 419.
 
 ![ptc_top placed](doc/images/ptc_top.png)
 
@@ -25,16 +25,15 @@ and 2, and the stream 2 leg over the in_data pins of slice 4 under the notch; th
 and slices displace are spread beside them.
 
 **Status: the slice is signed off; the top is not, so the design is not signed off.** `make signoff` on
-commit `eec0217` built the top from its RTL with the committed stage settings on the slice of slice-route-9,
-then ran the sign-off of each level and the project's own checks (runs slice-route-9 and top-route-12,
-`runs/slice_route_9.rst`, `runs/top_route_12.rst`). The slice passed `signoff run signoff/ptc_slice.toml`
-(SIGNOFF PASS; it is slice-route-7's slice, recorded with `--record` on commit `226f34d`, rebuilt). The top
-gives SIGNOFF OPEN with 22 checks passed (`runs/top_route_12_signoff.txt`), and every miss stands in
-`signoff/pending` with its figure: setup -44.4 ps at SS on 35 of 29,394 endpoints, hold -25.8 ps at FF on 9,
-42 pins over the slew limit at SS, clock pin slew 60.09 ps at TT on 2 pins, 406 markers in the routing check,
-36 in drc and 33 shorts at lvs (all where the detailed route left its markers), and IR drop of VDD 5.42% and
-VSS 3.37%. An ECO on that layout which reroutes only the nets it changes (top-eco-1, `runs/top_eco_1.rst`)
-met hold at FF but cost port 2's write-address registers up to 110 ps of setup, so it is kept out of the build.
+commit `2992605` built the top from its RTL with the committed stage settings on the slice of slice-route-9,
+then ran the sign-off of each level and the project's own checks (runs slice-route-9 and top-eco-2,
+`runs/slice_route_9.rst`, `runs/top_eco_2.rst`); the top is top-route-12's layout through the ECO stage and
+the route ECO stage after it. The slice passed `signoff run signoff/ptc_slice.toml` (SIGNOFF PASS; it is
+slice-route-7's slice, recorded with `--record` on commit `226f34d`, rebuilt). The top gives SIGNOFF OPEN with
+23 checks passed (`runs/top_eco_2_signoff.txt`, run with `--record`), and every miss stands in
+`signoff/pending` with its figure: setup -36.6 ps at SS on 60 of 29,394 endpoints, hold -25.8 ps at FF on 6,
+42 pins over the slew limit at SS, 419 markers in the routing check, 36 in drc and 36 shorts at lvs (all where
+the detailed route left its markers), and IR drop of VDD 5.42% and VSS 3.37%. The clocks check passes.
 RTL freeze
 is declared at commit `9b6f986`: later RTL changes need a reason from a report, a review or a failing test,
 and the top's changes since carry top-route-4's report and the design review as theirs.
@@ -48,20 +47,20 @@ parasitics. Figures that rest on the SRAMs' typical-only models are estimates.
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, slice | 0.943 ns | setup slack +1.0 ps, hold slack +4.0 ps, 42,220 endpoints | slice-route-9, sign-off (slice-route-7: +1.1 ps, +4.2 ps) |
-| core clock, top | 0.943 ns | setup -44.4 ps at SS (35 of 29,394 endpoints, -0.66 ns in all; `slice_enable[5]` into the stream 2 leg's `in_ready`), hold -14.8 ps at TT and -25.8 ps at FF (9 endpoints, -0.14 ns; `axi2_awready` into `u_axi2.ahead_q[0]`), met at SS; missed | top-route-12, sign-off |
-| core clock, top, flat | 0.943 ns | setup -36.6 ps at SS, hold -23.9 ps at FF; slice port skew over 47 ps at port groups of five slices in func at SS (worst -68.3 ps, `u_slice5`'s `out_ready`); missed | top-route-12, `make check-flat-timing` |
+| core clock, top | 0.943 ns | setup -36.6 ps at SS (60 of 29,394 endpoints, -0.50 ns in all; `u_axi2.kind_q[3]` into port 2's lane 6 clock-gate enable), hold -15.2 ps at TT and -25.8 ps at FF (6 endpoints, -0.10 ns; `axi2_awready` into `u_axi2.ahead_q[0]`), met at SS; missed | top-eco-2, sign-off |
+| core clock, top, flat | 0.943 ns | setup -36.6 ps at SS, hold -22.9 ps at FF; slice port skew over 47 ps at 6 port groups of five slices in func at SS (worst +58.5 ps, `u_slice5`'s `out_data[21]`); missed | top-eco-2, `make check-flat-timing` |
 | tile rate (`tile_interval_ratio`) | at most 1.0 at both levels | 1.0 at both levels: 8.000 cycles a tile at P = 8 | slice-route-7, sign-off; top bench, workload run |
 | latency, last row in to last beat out | at most 20 cycles | 18 on the workload, 20 worst, which is the derived worst case (specification, Latency) | slice bench, all runs; worst case in `+test=headers` |
 | raw tiles at the AXI4 ports | stated | 8.062 cycles a tile a slice, no gap inside a burst with `wready` high | top bench, raw run, on the revised RTL |
 | slice size | planned 56,000 cells, sign-off allows 1.5 times | 50,173 synthesized (44,638 counted by sign-off's size check), 58,794 placed | slice-route-7, sign-off |
-| top size | planned 34,000 cells, sign-off allows 1.5 times | 40,253 synthesized, 63,327 placed | top-route-12, sign-off |
+| top size | planned 34,000 cells, sign-off allows 1.5 times | 40,253 synthesized, 63,345 placed | top-eco-2, sign-off |
 | slice outline (`die_area_um2`) | at most 23,800 um2 | 23,188 um2 (172.8 x 134.19 um) | slice-route-7, sign-off goals |
-| top outline (`die_area_um2`) | at most 276,000 um2 | 269,671 um2 (735.48 x 366.66 um, the L's bounding box); met | top-route-12, sign-off goals |
+| top outline (`die_area_um2`) | at most 276,000 um2 | 269,671 um2 (735.48 x 366.66 um, the L's bounding box); met | top-eco-2, sign-off goals |
 | channels between slices | at most 12 um | 10.0 to 10.1 um | top-route-2, `make check-floorplan-top` |
 | SLVT share | at most 35% of cells | slice 16.5%, top 0% | slice-route-7; top-exp-7 |
 | slice utilization | 53% at the start | 53% at the floorplan, 63.2% routed | slice-route-7 |
 | bump split, VDDC to VDD | three to one by count | 32 to 10, VSS 42 | `make top-ir` |
-| static IR at workload power | top 1.9%, slice 0.5%; 3% for the path at 1.25 times the power | slice 0.385% (sign-off); top VDD 5.42%, VSS 3.37%, VDDC 0.52% (sign-off); missed | slice-route-9 and top-route-12, sign-off (earlier own reports: `runs/ir_reports.rst`) |
+| static IR at workload power | top 1.9%, slice 0.5%; 3% for the path at 1.25 times the power | slice 0.385% (sign-off); top VDD 5.42%, VSS 3.37%, VDDC 0.52% (sign-off); missed | slice-route-9 and top-eco-2, sign-off (earlier own reports: `runs/ir_reports.rst`) |
 | slice power | stated | 43.5 mW at TT on the workload | slice-route-7, sign-off |
 | mutants | 85% of 30, 70% of 20 in control | slice 29 of 30, 18 of 20; top 30 of 30, 20 of 20 | `signoff run signoff/ptc_slice.toml --only mutants -j 1` on commit `6bbd29d`; `signoff run signoff/ptc_top.toml --only mutants -j 2` on commit `5706bdf` |
 | coverage | 90% of lines and branches | slice 99.7% and 99.7%, top 100% and 100% | slice-route-7, sign-off; top: `--only bench,coverage` on the revised RTL |
@@ -93,9 +92,10 @@ elsewhere) so that runs repeat on one machine. On a new machine slice-route-9 ma
 to the global route but not in the detailed route (`runs/slice_route_9.rst`). The stage settings are in the flow's settings files
 (`flow/slice/settings.tcl`, `flow/top/settings.tcl`), which enter the stamps; the make rules pass only
 paths and a view's corner through the environment. The top's detailed route ends after pass 12 (`drt_end_iteration`) on 14 threads
-(`drt_threads`), and its ECO makes threshold swaps only (`eco_swaps_only`). `make top-eco-route` runs a
-further ECO outside the build (`flow/top/eco_route.tcl`): clock pins moved to a nearer leaf buffer, clock
-buffers for setup and delay cells for hold, with only the changed nets rerouted.
+(`drt_threads`). Its ECO stage makes threshold swaps only (`eco_swaps_only`), and the route ECO stage after it
+(`flow/top/eco_route.tcl`, `make top-eco-route`) moves far register clock pins to a nearer leaf buffer and the
+slices' late control registers up one balance buffer, adds clock buffers and delay cells where its guards allow,
+and reroutes only the changed nets; the final stage reads its database.
 
 Tools needed: the `signoff` command installed on this machine (the project's sign-off; only
 SIGNOFF PASS is signed off), Yosys with `read_slang`, OpenROAD with OpenSTA, Verilator, Icarus
@@ -122,55 +122,56 @@ proof also needs SymbiYosys (`sby`) with ABC.
 The design is not signed off. Each item below is a miss, a step not run or a weakness. Each sign-off miss
 stands in `signoff/pending` with its figure.
 
-- Top timing (top-route-12, sign-off, extracted): setup -44.4 ps at SS on 35 endpoints (`slice_enable[5]`
-  into the stream 2 leg's `in_ready`; -30.2 ps in codec_off at `u_steer0`'s read pointer into `u_slice1`'s
-  `in_valid`; output setup -16.8 ps at `axi0_awid`), all worse than top-route-11's -39.8, -21.9 and -2.7 ps,
-  on a global route that started worse (-129.7 against -74.6 ps). Hold -25.8 ps at FF on 9 endpoints
-  (`axi2_awready` into `u_axi2.ahead_q`, `read_q` and `aw_valid_q`, and `axi2_wvalid`), which at global
-  route had too little setup slack for a delay cell (`ahead_q`, `axi2_wvalid`) or took one too small under
-  the setup guard (`aw_valid_q[0]`) or for the routed parasitics (`read_q`); the tree stage now balances the AXI4 control
-  registers ahead of the mean and repairs the AXI4 inputs' hold with a margin, and the global route stage
-  adds delay cells, since the placement estimate had read those paths 60 ps better than the routed layout
-  (`runs/top_route_12.rst`). At the ECO stage's database the cell for `ahead_q` and `axi2_wvalid` fits in
-  front of the awready select's input, which has 165 ps of setup slack of its own (`runs/top_eco_1.rst`).
-  42 pins over the 0.32 ns slew limit at SS (worst 0.353 ns) and clock pin slew 60.09 ps at TT on 2 clk_ring
-  register pins, against 60 ps: `config_hold[133]` and `[134]` hang on a leaf buffer 77 um away, with another
-  leaf of the same parent 3 um from them. Flat timing of the final
-  netlists (`make check-flat-timing`): setup -36.6 ps at SS, hold -23.9 ps at FF, and slice port skew over
-  47 ps at port groups of five slices (worst -68.3 ps at `u_slice5`'s `out_ready`). The global route
-  stage's own repair and clock balance stay off: they stopped with EST-0104 and EST-0005 or aborted
-  (top-exp-16). The floorplan check misses one item (91.7% of a 5 um window under `u_slice1`'s pins).
+- Top timing (top-eco-2, sign-off, extracted): setup -36.6 ps at SS on 60 endpoints (port 2's lane
+  clock-gate enables, from `u_axi2.kind_q[3]` and from `u_slice5`'s and `u_slice4`'s `out_valid` and
+  `out_kind`; -30.4 ps in codec_off at `u_steer0`'s read pointer into `u_slice1`'s `in_valid`; output setup
+  -16.8 ps at `axi0_awid`). top-route-12's worst path, `slice_enable[5]` into the stream 2 leg's `in_ready`,
+  closed when the route ECO moved that register's clock one balance buffer earlier. A later clock at the lane
+  enables would move the slice output port skew, which flat timing finds at up to +58.5 ps. Hold -25.8 ps at FF
+  on 6 endpoints (`axi2_awready` into `u_axi2.ahead_q`, `aw_valid_q[0]` and `read_q[0]`, and `axi2_wvalid`):
+  their delay-cell sites hang on the awready and wready port buffers' nets, which also carry setup paths at
+  3.3 and -10.7 ps, so the route ECO's guard leaves them (`runs/top_eco_2.rst`). 42 pins over the 0.32 ns slew
+  limit at SS (worst 0.353 ns). The clocks check passes: clock pin slew 57.2 ps at TT, port register skew
+  45.9 ps at SS against 47.15 ps. Flat timing of the final netlists (`make check-flat-timing`): setup -36.6 ps
+  at SS, -15.0 ps in codec_off, hold -22.9 ps at FF, and slice port skew over 47 ps at 6 port groups of five
+  slices, worst +58.5 ps at `u_slice5`'s `out_data[21]` (top-route-12: -68.3 ps at `u_slice5`'s `out_ready`).
+  The global route stage's own repair and clock balance stay off: they stopped with EST-0104 and EST-0005 or
+  aborted (top-exp-16). The floorplan check misses one item (91.7% of a 5 um window under `u_slice1`'s pins).
 - Top routing. The detailed route ends after pass 12 by a stage setting (`drt_end_iteration`, 117 minutes on
   14 threads in top-route-12), still losing a quarter of its markers a pass; no route of the revised top has
-  been run to the router's own end. top-route-12 left 406 markers, 392 of them at x under 100 um, y = 150 to
-  165 um, where stream 1's bus to `u_slice3` leaves its band's east end above port 0's lane 3, the next
-  placement's target (`runs/top_exp_31.rst`). Sign-off's routing check finds 406 markers (89 shorts), drc 36
-  markers of 7 rules and lvs 33 shorts, where the router's markers stand. top-exp-32 (the stream 2 leg drawn
+  been run to the router's own end. top-route-12 left 406 markers and the route ECO's reroute 419, 392 of them
+  at x under 100 um, y = 150 to 165 um, where stream 1's bus to `u_slice3` leaves its band's east end above
+  port 0's lane 3, the next placement's target (`runs/top_exp_31.rst`). Sign-off's routing check finds 419
+  markers (93 shorts), drc 36 markers of 7 rules and lvs 36 shorts, where the router's markers stand; of the
+  router's shorts one joins VSS to a signal net and none joins VDD to VSS. top-exp-32 (the stream 2 leg drawn
   in by rank) has not been routed.
-- Top ECO. The ECO stage makes threshold swaps only (`eco_swaps_only`). Its reroute on top-route-10 reported
-  over four million markers because every net had guides: the router then started over on the whole top
-  (331,247 wires in track assignment, as in the full route). `flow/top/eco_route.tcl` (`make top-eco-route`,
-  outside the build) keeps guides on the changed nets only and routes in a session of its own. On
-  top-route-12 (top-eco-1) it moved 3 clock pins, added 35 clock buffers and 51 delay cells, routed to 425
-  markers (406 before) in 5,246 s. Sign-off's slack check on its final database (`--only
-  slack,clocks,electrical`) found hold met in every mode and corner, but setup at -63.9 ps at
-  `u_axi2.aw_read_q[1]`, since its setup guard reads the route's parasitics of nets that it then changes, and
-  flat timing put slice port skew at +89.3 ps (`u_slice5`'s `out_kind[0]`), since its clock buffers delay top
-  registers that capture from the slices. The sizing, hold-cell and reroute code in `flow/top/eco.tcl` stays off
-  under `eco_swaps_only`; the hold-cell rule of `eco_sizing.tcl` also serves the global route stage.
-- Top sign-off: top-route-12 gives SIGNOFF OPEN with 22 checks passed, levels (on the signed-off slice),
-  goals (outline 269,671 um2 against 276,000) and crossings among them (`runs/top_route_12_signoff.txt`).
-  Besides the items above, ir misses (VDD 5.42%, VSS 3.37% against the 1.9% share, both in the spine's
-  lowest rows along the lower slices; cause not found), and record moves from top-route-3's figures. No
-  `--record` run of the top has been made.
-- Project checks on top-route-12's final netlists under `make signoff`: scan flush, acceptance power cycle
-  (all top flops known at every edge after reset), threshold share, clamps, reset fan-out, enables, UPF,
-  top IR and every bad input passed; flat timing and the floorplan check failed (above).
+- Top ECO. The ECO stage makes threshold swaps only (`eco_swaps_only`). The route ECO stage after it
+  (`flow/top/eco_route.tcl`, in the build since top-eco-2) keeps guides on the changed nets only, so that the
+  router works incrementally (with every net's guides, the reroute on top-route-10 started over on the whole
+  top and reported over four million markers), and routes in a session of its own. On top-route-12's database
+  it moved 3 clock pins to a nearer leaf, moved `slice_enable[5]`, `slice_rst_n[5]`, `out_ready[5]` and
+  `out_ready[4]` up one balance buffer (37 to 63 ps earlier at SS), added no clock buffer and 18 delay cells,
+  and rerouted 43 nets to 419 markers in 5,138 s, of which three route attempts stopped on DRT-1231 at the
+  same three scan-enable pins as in top-eco-1 (`runs/top_eco_2.rst`). Its first version (top-eco-1,
+  `runs/top_eco_1.rst`, scripts of commit `9eb24e1`) met hold but lost 110 ps of setup to stacked delay cells
+  and moved the slice port skew to +89.3 ps with clock buffers at the lane enables; its guards now read 3
+  times a cell's delay and 25 ps at the site, 25 ps at the site net's driver, and keep clock buffers off
+  registers at the slices' and the top's ports. The sizing, hold-cell and reroute code in `flow/top/eco.tcl`
+  stays off under `eco_swaps_only`; the hold-cell rule of `eco_sizing.tcl` also serves the global route stage.
+- Top sign-off: top-eco-2 gives SIGNOFF OPEN with 23 checks passed, clocks, levels (on the signed-off slice),
+  goals (outline 269,671 um2 against 276,000) and crossings among them (`runs/top_eco_2_signoff.txt`). Besides
+  the items above, ir misses (VDD 5.42%, VSS 3.37% against the 1.9% share, both in the spine's lowest rows
+  along the lower slices; cause not found). The run wrote the top's figures to `runs/signoff.csv`
+  (`--record`, which `scripts/run_signoff.sh` passes to the top's sign-off), so record is not applicable in it.
+- Project checks on top-eco-2's final netlists under `make signoff` (`runs/top_eco_2_make_signoff.txt`): scan
+  flush, acceptance power cycle (all top flops known at every edge after reset), threshold share, clamps,
+  reset fan-out, enables, UPF, top IR and every bad input passed; flat timing and the floorplan check failed
+  (above).
 - Testbench of the codec-off and status repairs: the power_cycle, ring_reset and core_reset runs hold the
   new checks (drain after a disable under back-pressure, idle after an update, status during a core
   reset); they failed on the RTL before the repair (commit `0444115`) and pass now. Broken RTL copies of
   the three repairs are in `make test-bench-bad` (`drain_gate`, `stale_idle`, `reset_view`), which has not
-  been run to its end since they were added. The sign-off of top-route-12 ran the bench of this commit
+  been run to its end since they were added. The sign-off of top-eco-2 ran the bench of this commit
   (bench 16 of 16 items).
 - Finding C10 of the design review is fixed on branch `c10-work` and not in the design. Its slice
   (slice-route-8, `runs/slice_route_8.rst`) met timing but failed sign-off on 11 data slews and on the
