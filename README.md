@@ -122,21 +122,22 @@ proof also needs SymbiYosys (`sby`) with ABC.
 The design is not signed off. Each item below is a miss, a step not run or a weakness. Each sign-off miss
 stands in `signoff/pending` with its figure.
 
-- Top timing (top-eco-2, sign-off, extracted): setup -36.6 ps at SS on 60 endpoints (port 2's lane
-  clock-gate enables, from `u_axi2.kind_q[3]` and from `u_slice5`'s and `u_slice4`'s `out_valid` and
-  `out_kind`; -30.4 ps in codec_off at `u_steer0`'s read pointer into `u_slice1`'s `in_valid`; output setup
-  -16.8 ps at `axi0_awid`). top-route-12's worst path, `slice_enable[5]` into the stream 2 leg's `in_ready`,
-  closed when the route ECO moved that register's clock one balance buffer earlier. A later clock at the lane
-  enables would move the slice output port skew, which flat timing finds at up to +58.5 ps. Hold -25.8 ps at FF
-  on 6 endpoints (`axi2_awready` into `u_axi2.ahead_q`, `aw_valid_q[0]` and `read_q[0]`, and `axi2_wvalid`):
-  their delay-cell sites hang on the awready and wready port buffers' nets, which also carry setup paths at
+- Top timing (top-eco-2, sign-off, extracted): setup -36.6 ps at SS on 60 endpoints, worst at port 2's lane
+  clock-gate enables (from `u_axi2.kind_q[3]` and from `u_slice5`'s and `u_slice4`'s `out_valid` and `out_kind`),
+  then the slices' `in_valid` and port 2's W lanes (-30.4 ps in codec_off at `u_steer0`'s read pointer into
+  `u_slice1`'s `in_valid`; output setup -16.8 ps at `axi0_awid`). top-route-12's worst path, `slice_enable[5]`
+  into the stream 2 leg's `in_ready`, closed (+22.1 ps at sign-off) when the route ECO moved that register's
+  clock one balance buffer earlier. A later clock at the lane enables would move the slice output port skew,
+  which flat timing finds at up to +58.5 ps. Hold -25.8 ps at FF on 6 endpoints, port 2's AXI4 inputs into
+  `u_axi2.ahead_q`, `aw_valid_q[0]`, `read_q[0]` and `axi2_wvalid` (worst `axi2_awready` into `ahead_q[0]`): most
+  of their delay-cell sites hang on the awready and wready port buffers' nets, which also carry setup paths at
   3.3 and -10.7 ps, so the route ECO's guard leaves them (`runs/top_eco_2.rst`). 42 pins over the 0.32 ns slew
-  limit at SS (worst 0.353 ns). The clocks check passes: clock pin slew 57.2 ps at TT, port register skew
-  45.9 ps at SS against 47.15 ps. Flat timing of the final netlists (`make check-flat-timing`): setup -36.6 ps
-  at SS, -15.0 ps in codec_off, hold -22.9 ps at FF, and slice port skew over 47 ps at 6 port groups of five
-  slices, worst +58.5 ps at `u_slice5`'s `out_data[21]` (top-route-12: -68.3 ps at `u_slice5`'s `out_ready`).
-  The global route stage's own repair and clock balance stay off: they stopped with EST-0104 and EST-0005 or
-  aborted (top-exp-16). The floorplan check misses one item (91.7% of a 5 um window under `u_slice1`'s pins).
+  limit at SS (worst 0.353 ns). The clocks check passes: clock pin slew 57.2 ps at TT, port register skew 45.9 ps
+  at SS against 47.15 ps. Flat timing of the final netlists (`make check-flat-timing`): setup -36.6 ps at SS,
+  -15.0 ps in codec_off, hold -22.9 ps at FF, and slice port skew over 47 ps at 6 port groups of five slices,
+  worst +58.5 ps at `u_slice5`'s `out_data[21]` (top-route-12: -68.3 ps at `u_slice5`'s `out_ready`). The global
+  route stage's own repair and clock balance stay off: they stopped with EST-0104 and EST-0005 or aborted
+  (top-exp-16). The floorplan check misses one item (91.7% of a 5 um window under `u_slice1`'s pins).
 - Top routing. The detailed route ends after pass 12 by a stage setting (`drt_end_iteration`, 117 minutes on
   14 threads in top-route-12), still losing a quarter of its markers a pass; no route of the revised top has
   been run to the router's own end. top-route-12 left 406 markers and the route ECO's reroute 419, 392 of them
@@ -147,17 +148,18 @@ stands in `signoff/pending` with its figure.
   in by rank) has not been routed.
 - Top ECO. The ECO stage makes threshold swaps only (`eco_swaps_only`). The route ECO stage after it
   (`flow/top/eco_route.tcl`, in the build since top-eco-2) keeps guides on the changed nets only, so that the
-  router works incrementally (with every net's guides, the reroute on top-route-10 started over on the whole
-  top and reported over four million markers), and routes in a session of its own. On top-route-12's database
-  it moved 3 clock pins to a nearer leaf, moved `slice_enable[5]`, `slice_rst_n[5]`, `out_ready[5]` and
-  `out_ready[4]` up one balance buffer (37 to 63 ps earlier at SS), added no clock buffer and 18 delay cells,
-  and rerouted 43 nets to 419 markers in 5,138 s, of which three route attempts stopped on DRT-1231 at the
-  same three scan-enable pins as in top-eco-1 (`runs/top_eco_2.rst`). Its first version (top-eco-1,
-  `runs/top_eco_1.rst`, scripts of commit `9eb24e1`) met hold but lost 110 ps of setup to stacked delay cells
-  and moved the slice port skew to +89.3 ps with clock buffers at the lane enables; its guards now read 3
-  times a cell's delay and 25 ps at the site, 25 ps at the site net's driver, and keep clock buffers off
-  registers at the slices' and the top's ports. The sizing, hold-cell and reroute code in `flow/top/eco.tcl`
-  stays off under `eco_swaps_only`; the hold-cell rule of `eco_sizing.tcl` also serves the global route stage.
+  router works incrementally (with every net's guides, the reroute on top-route-10 started over on the whole top
+  and reported over four million markers), and routes in a session of its own. On top-route-12's database it
+  moved 3 clock pins to a nearer leaf, moved `slice_enable[5]`, `slice_rst_n[5]`, `out_ready[5]` and
+  `out_ready[4]` up one balance buffer (37 to 63 ps earlier at SS), added no clock buffer and 18 delay cells, and
+  rerouted 43 nets to 419 markers in 5,138 s; three of its four route attempts stopped on DRT-1231 at the same
+  three scan-enable pins as in top-eco-1 (`runs/top_eco_2.rst`). Its first version (top-eco-1,
+  `runs/top_eco_1.rst`, scripts of commit `9eb24e1`) met hold but lost 110 ps of setup to stacked delay cells and
+  moved the slice port skew to +89.3 ps with clock buffers at the lane enables; its guards now read 3 times a
+  cell's delay and 25 ps at the site, 25 ps at the site net's driver, and keep clock buffers off registers at the
+  slices' and the top's ports. The sizing, hold-cell and reroute code in `flow/top/eco.tcl` stays in the tree,
+  off under `eco_swaps_only` (it last ran, with its reroute, on top-route-10's database with the scripts of
+  commit `86464f7`); the hold-cell rule of `eco_sizing.tcl` also serves the global route stage.
 - Top sign-off: top-eco-2 gives SIGNOFF OPEN with 23 checks passed, clocks, levels (on the signed-off slice),
   goals (outline 269,671 um2 against 276,000) and crossings among them (`runs/top_eco_2_signoff.txt`). Besides
   the items above, ir misses (VDD 5.42%, VSS 3.37% against the 1.9% share, both in the spine's lowest rows
